@@ -1,0 +1,190 @@
+.. ----------------------------------------------------------------
+.. interface.rst  Ports, words and registers of the ICI canceller
+.. ----------------------------------------------------------------
+
+==============================
+ICI Canceller Interface
+==============================
+
+1 Ports
+=======
+
+The ports of ``ici_canceller`` are listed below by interface. Every output is
+driven by a flop.
+
+=================  =====  =====  ========  ==============================================
+Port               Dir    Width  Clock     Function
+=================  =====  =====  ========  ==============================================
+``clk``            in     1                core clock, 121.905 MHz
+``rst_n``          in     1                core reset, asynchronous, active low
+``bin_data``       in     64     clk       bin word (section 2.1)
+``bin_valid``      in     1      clk       bin word valid
+``bin_ready``      out    1      clk       bin word accepted when valid and ready
+``sym_data``       out    38     clk       soft-symbol word (section 2.2)
+``sym_valid``      out    1      clk       soft-symbol word valid
+``sym_ready``      in     1      clk       soft-symbol word taken when valid and ready
+``hclk``           in     1                fabric clock, 60 MHz
+``ahb_hresetn``    in     1      hclk      fabric reset, active low, released on hclk
+``ahb_hsel``       in     1      hclk      AHB-Lite slave select
+``ahb_haddr``      in     12     hclk      byte address
+``ahb_htrans``     in     2      hclk      transfer type
+``ahb_hwrite``     in     1      hclk      write when high
+``ahb_hsize``      in     3      hclk      transfer size, only 2 (word) is legal
+``ahb_hwdata``     in     32     hclk      write data
+``ahb_hready``     in     1      hclk      bus ready, qualifies the address phase
+``ahb_hrdata``     out    32     hclk      read data
+``ahb_hreadyout``  out    1      hclk      slave ready
+``ahb_hresp``      out    1      hclk      ERROR when high
+``irq``            out    1      hclk      interrupt, active high level
+``scan_en``        in     1      both      scan shift enable
+``scan_mode``      in     1                scan test mode, 0 in operation
+``scan_in``        in     8      both      scan chain inputs, chain 7 on hclk
+``scan_out``       out    8      both      scan chain outputs
+=================  =====  =====  ========  ==============================================
+
+``bin_data`` and ``bin_valid`` must hold while ``bin_valid`` is high and
+``bin_ready`` is low. ``sym_data`` holds while ``sym_valid`` is high and
+``sym_ready`` is low. ``sym_ready`` may change in any cycle.
+
+2 Words
+=======
+
+2.1 Bin word
+------------
+
+A bin word holds one carrier exactly as it is stored in a symbol buffer.
+Carriers arrive in index order, from 0 to 2,808.
+
+========  ===========  ===============================================
+Bits      Field        Meaning
+========  ===========  ===============================================
+11:0      bin re       signed
+23:12     bin im       signed
+33:24     channel re   signed
+43:34     channel im   signed
+52:44     slope re     signed
+61:53     slope im     signed
+63:62     type         0 data, 1 pilot positive, 2 pilot negative, 3 control
+========  ===========  ===============================================
+
+2.2 Soft-symbol word
+--------------------
+
+Only data carriers are output, in index order.
+
+========  ===========  ===============================================
+Bits      Field        Meaning
+========  ===========  ===============================================
+11:0      symbol re    signed, 7 fraction bits
+23:12     symbol im    signed, 7 fraction bits
+33:24     weight       channel-state weight, unsigned
+35:34     layer        LAYER_MAP field of the carrier's segment
+36        first        first data carrier of the symbol
+37        last         last data carrier of the symbol
+========  ===========  ===============================================
+
+3 Registers
+===========
+
+3.1 Map
+-------
+
+The registers are 32 bits wide and are reached through the AHB-Lite slave.
+Unlisted bits read as zero and ignore writes.
+
+=========  ============  ======  ==========  ================================================
+Offset     Register      Access  Reset       Contents
+=========  ============  ======  ==========  ================================================
+0x00       ID            R       0x1C1C000Q  31:16 identifier 0x1C1C, 7:0 Q
+0x04       CTRL          R/W     0x0         0 enable, 1 count restart (write 1, reads 0),
+                                             25:16 reserved, read as zero
+0x08       STATUS        R       0x0         1:0 buffer A state, 3:2 buffer B state,
+                                             5:4 current pass (0 idle), 8 busy
+0x0C       IRQ_STATUS    R/W1C   0x0         0 symbol done, 1 input restarted
+0x10       IRQ_ENABLE    R/W     0x0         0 symbol done, 1 input restarted
+0x14       LAYER_MOD     R/W     0x0         1:0 layer A, 3:2 layer B, 5:4 layer C
+0x18       LAYER_MAP     R/W     0x0         2s+1:2s layer of spectral segment s, s = 0..12
+0x1C       SYMBOLS       R       0x0         count of symbols output, wraps at 2^32
+0x20+4i    KERNEL_i      R/W     0x0         9:0 real part, 25:16 imaginary part, i = 0..2Q-1
+=========  ============  ======  ==========  ================================================
+
+A buffer state is 0 free, 1 filling or 2 processing. Busy is high while a
+symbol is processed. Kernel register i holds tap m = i - Q for i < Q, and
+m = i - Q + 1 otherwise. A modulation field is 0 for QPSK, 1 for 16-QAM, and 2
+or 3 for 64-QAM. A layer field is 0 for A, 1 for B, and 2 or 3 for C.
+
+3.2 Writes and symbols
+----------------------
+
+LAYER_MOD, LAYER_MAP and the kernel registers are sampled when a symbol's
+processing starts, so a write takes effect from the next symbol. A write that
+lands in the same ``clk`` cycle as a symbol start takes effect from the symbol
+after it.
+
+CTRL enable gates the input. While it is 0, ``bin_ready`` stays low and a
+partial symbol is kept, and a symbol already written is still processed and
+output. A count restart is a command. It acts on the next bin accepted after the
+write lands, which becomes carrier 0, discards a partial symbol and sets the
+input-restarted status. A bin accepted in the same cycle as the write lands is
+still counted in the old sequence.
+
+A symbol is done when its last soft symbol is taken at the output. Then the
+symbol-done status is set and SYMBOLS is incremented. When a status event and a
+write of one to the same bit meet in one cycle, the event wins and the bit stays
+set. ``irq`` is high while any bit of IRQ_STATUS is set together with its
+enable. It follows a change within four ``hclk`` cycles.
+
+3.3 AHB-Lite slave
+------------------
+
+A transfer starts in an address phase with ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans`` NONSEQ or SEQ. IDLE and BUSY receive a zero-wait OKAY. The slave
+inserts wait states until the core has completed the access, which takes about
+four ``hclk`` cycles. Each transfer is a complete access to its register, and
+transfers are carried out in order.
+
+The following transfers receive a two-cycle ERROR response and change nothing:
+a size other than word, an address with bits 1:0 not zero, an unmapped offset
+(0x20 + 8Q and above), and any transfer while the core is in reset. Writes to
+ID, STATUS and SYMBOLS are ignored with OKAY.
+
+4 Resets
+========
+
+The outcome of each reset is given below. Section 5 of the specification gives
+the minimum lengths, four ``hclk`` cycles for each reset.
+
+============================  ==========================================================
+Event                         Outcome
+============================  ==========================================================
+``rst_n`` low                 canceller, buffers, FIFO and registers are cleared,
+                              ``bin_ready`` and ``sym_valid`` are low; ``irq`` falls
+                              within four ``hclk`` cycles
+transfer in flight, core      OKAY if the core acknowledged it before the reset, with
+reset                         the value read then; otherwise ERROR
+transfer started while the    ERROR, and no register changes
+core is in reset
+``ahb_hresetn`` low           slave idle, ``ahb_hreadyout`` high, ``ahb_hresp`` low,
+                              ``irq`` low; the core keeps running
+write in flight, fabric       the register is written whole or not at all
+reset
+first transfer after either   served normally once the core is out of reset
+reset
+============================  ==========================================================
+
+5 Meeting requests
+==================
+
+Requests that meet on one resource have the outcomes below.
+
+=========================================  ============================================
+Case                                       Outcome
+=========================================  ============================================
+AHB write and symbol start, same cycle     the symbol uses the old value
+count restart and accepted bin, same       the bin belongs to the old sequence, the
+cycle                                      next one is carrier 0
+status event and write-one-to-clear        the bit stays set
+back-pressure at a pass or symbol          every soft symbol leaves once, in order,
+boundary                                   with the same value as without it
+two AHB transfers back to back             carried out in order
+=========================================  ============================================

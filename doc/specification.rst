@@ -1,0 +1,427 @@
+.. ----------------------------------------------------------------
+.. specification.rst  ICI canceller specification and plan
+.. ----------------------------------------------------------------
+
+====================================
+ICI Canceller Specification
+====================================
+
+1 Design
+========
+
+The block cancels inter-carrier interference (ICI) in ISDB-T mode 2 symbols
+received on a high-speed train. Doppler spread leaks each of the 2,809 carriers
+into its neighbours. For every carrier the block forms leakage coefficients from
+the carrier's channel slope and a programmable kernel. It then combines the
+carrier's own bin with the Q leaked bins on each side by maximum-ratio
+combining, slices the result with the modulation of the carrier's hierarchical
+layer, and runs two decision-feedback passes. In each feedback pass the
+interference rebuilt from the current decisions is subtracted before the bins
+are combined again. Pilots take their known values in every pass. The third
+pass delivers the soft symbols.
+
+Q is a parameter of the top module ``ici_canceller``. It is 2 by default and may
+be set from 1 to 3. Throughput does not depend on Q. The block runs on the core
+clock ``clk`` (121.905 MHz) and has an AHB-Lite slave on the fabric clock
+``hclk`` (60 MHz). Ports, word formats and registers are given in the interface
+description. This document fixes the arithmetic exactly, so that the reference
+model and the RTL agree bit for bit.
+
+2 Data flow
+===========
+
+2.1 Units
+---------
+
+The units are listed below in data-flow order.
+
+================================  ======================================  ==========================================================
+Unit                              Modules                                 Work
+================================  ======================================  ==========================================================
+Bin writer                        ``bin_writer``                          accepts up to one bin a cycle into the free symbol buffer
+Symbol buffers                    ``symbol_buffer``, ``sram_512x64``      twelve SRAMs in two ping-pong buffers
+Sliding window and coefficients   ``carrier_window``,                     holds carriers k-2Q to k+2Q, forms each carrier's
+                                  ``coefficient_generator``               leakage coefficients
+Combiner                          ``combiner``                            removes rebuilt interference and combines 2Q+1 bins
+Slicer and interference rebuild   ``slicer``                              slices per layer, forces pilots, closes the decision
+                                                                          loop, keeps decisions in the thirteenth SRAM
+Output formatter                  ``output_formatter``                    normalizes by the combined gain, packs the soft symbol
+                                                                          into a 32-entry FIFO
+Pass sequencer and registers      ``pass_sequencer``, ``register_file``,  issues carriers, swaps buffers, holds the registers,
+                                  ``ahb_slave``                           raises the interrupt
+================================  ======================================  ==========================================================
+
+SRAMs, clock gates and synchronizers are reached only through the wrappers
+``sram_512x64``, ``clock_gate`` (sg13g2_slgcp_1) and ``sync_cell``, and the
+core reset through ``reset_sync``.
+
+2.2 Symbol buffers
+------------------
+
+Each of the two buffers holds one symbol in six 512 x 64 SRAMs. Carrier k is
+stored in bank k / 512 at word k mod 512, exactly as it arrived. The writer
+fills one buffer while the sequencer reads the other. A buffer is released after
+the last read of its third pass.
+
+A symbol's last bin is accepted only when the sequencer can start that symbol at
+once, that is, when the previous symbol's third pass has issued its last
+carrier. Pass 1 then starts as soon as the last bin is written. The bound of
+section 2.5 therefore holds for any spacing of the input.
+
+2.3 Passes
+----------
+
+The sequencer issues one carrier every two cycles, from carrier 0 to 2,808, in
+each of three passes, which is 16,854 cycles for a symbol. Each pass follows the
+previous one without a gap. The read stream runs 2Q carriers ahead of issue, so
+that the window holds carriers k-2Q to k+2Q when carrier k is issued. Between
+two symbols the window is flushed with 2Q empty entries. Carriers outside 0 to
+2,808 are absent.
+
+Pass 1 rebuilds interference from pilots alone. Passes 2 and 3 use this pass's
+decisions for lower carriers and the previous pass's decisions for higher ones.
+Pass 3 sends its combined symbols to the output.
+
+2.4 Configuration sampling
+--------------------------
+
+LAYER_MOD, LAYER_MAP and the kernel taps are copied into working registers when
+the read stream of a symbol starts. Every later use is made per carrier at the
+window entry, and the layer and modulation travel with the carrier, so carriers
+still in flight finish with their own symbol's configuration. The read stream
+of a symbol starts at least 8 cycles after the last read of the previous one.
+
+2.5 Throughput and latency
+--------------------------
+
+Absent output back-pressure, a symbol's last soft symbol leaves within 18,000
+cycles of its last bin. Processing takes 16,854 cycles, the read, window,
+coefficient and combiner pipeline about 40, and the formatter and FIFO about 20,
+which leaves about 1,080 cycles of margin. In pass 3 the output carries one soft
+symbol every two cycles at most, and at that rate when ``sym_ready`` is held
+high.
+
+The output FIFO holds 32 entries. A pass-3 data carrier is issued only with a
+credit, one credit a FIFO entry, returned when the entry is read. The credits
+cover the 60 cycles from issue to the FIFO at full rate. Back-pressure therefore
+stops issue and never stalls the decision loop.
+
+3 Arithmetic
+============
+
+All quantities are two's complement integers. A shift right (>>) is
+arithmetic and rounds towards minus infinity. sat\ :sub:`n`\ (v) clamps v to
+[-2\ :sup:`n-1`, 2\ :sup:`n-1`-1]. A complex value is a pair (re, im) and every
+rule applies to both parts. Apart from the steps named below, every operation
+is exact, and the widths of section 3.8 hold every value without overflow.
+
+3.1 Carrier data
+----------------
+
+Carrier k (0 to 2,808) carries its bin y\ :sub:`k` (2 x 12 bits), channel
+estimate h\ :sub:`k` (2 x 10), slope s\ :sub:`k` (2 x 9) and type. The types are
+data, pilot positive, pilot negative and control (TMCC and AC carriers).
+
+The bins must be scaled so that a carrier with coefficient a and level x
+contributes a x / 2 to a bin, with the levels of section 3.5.
+
+3.2 Leakage coefficients
+------------------------
+
+The kernel has 2Q taps g\ :sub:`m`, for m = -Q to -1 and 1 to Q, each of
+2 x 10 bits. The coefficient of carrier k into bin k+m is
+
+.. code-block:: text
+
+   a(k,0) = h(k)
+   a(k,m) = sat10((s(k) * g(m)) >> 8)        m != 0, per part after the complex product
+
+   s*g = (s.re*g.re - s.im*g.im, s.re*g.im + s.im*g.re)
+
+A coefficient into a bin outside 0 to 2,808, and every coefficient of an absent
+carrier, is 0. Leakage into a bin that the block does not receive is ignored.
+
+3.3 Feedback levels
+-------------------
+
+While carrier k is processed in pass p, each carrier j of the window feeds back
+a level x(j), a complex pair of integers.
+
+=====================================  ==========================================
+Carrier j                              x(j)
+=====================================  ==========================================
+absent (outside 0 to 2,808)            (0, 0)
+pilot positive                         (+9, 0)
+pilot negative                         (-9, 0)
+data or control, pass 1                (0, 0)
+data or control, pass 2 or 3, j < k    its decision in this pass
+data or control, pass 2 or 3, j > k    its decision in the previous pass
+=====================================  ==========================================
+
+A decision of a control carrier is (+9, 0) or (-9, 0).
+
+3.4 Combining
+-------------
+
+For carrier k, the interference rebuilt in bin n leaves out the carrier itself
+and its two lower neighbours, whose share is removed inside the decision loop.
+
+.. code-block:: text
+
+   I(n)  = sum over j in [n-Q, n+Q], j not in {k, k-1, k-2} of a(j, n-j) * x(j)
+   r(n)  = 2*y(n) - I(n)                          y(n) = 0 outside 0..2808
+   Z(k)  = sum over m in [-Q, Q] of conj(a(k,m)) * r(k+m)
+   C1(k) = sum over m of conj(a(k,m)) * a(k-1, m+1)     terms with |m+1| <= Q
+   C2(k) = sum over m of conj(a(k,m)) * a(k-2, m+2)     terms with |m+2| <= Q
+   G(k)  = sum over m in [-Q, Q] of |a(k,m)|^2
+
+   a*x       = (a.re*x.re - a.im*x.im, a.re*x.im + a.im*x.re)
+   conj(a)*r = (a.re*r.re + a.im*r.im, a.re*r.im - a.im*r.re)
+
+The loop values are scaled down once, by a floor shift of each part.
+
+.. code-block:: text
+
+   Zs = Z >> 4      C1s = C1 >> 4      C2s = C2 >> 4      Gs = G >> 4
+
+   W(k) = Zs(k) - C2s(k) * x(k-2)
+   u(k) = W(k)  - C1s(k) * x(k-1)
+
+u(k) is the combined symbol. It approximates Gs(k) times the carrier's level.
+W(k) does not depend on the newest decision and is formed ahead of the loop.
+
+3.5 Slicing
+-----------
+
+The decision of carrier k is taken from u(k), each part alone, with thresholds
+that are multiples of Gs(k). A value on a threshold belongs to the level above.
+
+==========  ========================================================  ==============
+Carrier     Level of each part                                         Levels
+==========  ========================================================  ==============
+64-QAM      +1 for 0 <= v < 2Gs, +3 for 2Gs <= v < 4Gs,                ±1 ±3 ±5 ±7
+            +5 for 4Gs <= v < 6Gs, +7 for v >= 6Gs, and the
+            negative levels alike for v < 0 (-1 for -2Gs <= v < 0,
+            down to -7 for v < -6Gs)
+16-QAM      +2 for 0 <= v < 4Gs, +6 for v >= 4Gs, -2 for -4Gs <= v < 0,  ±2 ±6
+            -6 for v < -4Gs
+QPSK        +5 for v >= 0, -5 for v < 0                                ±5
+control     re: +9 for v >= 0, -9 for v < 0; im: 0                     ±9
+pilot       forced to its known level, (+9, 0) or (-9, 0)
+==========  ========================================================  ==============
+
+The levels place the three modulations and the pilots on one grid whose unit is
+the 64-QAM half step. 16-QAM is within 3% of its ideal levels, QPSK within 10%
+and the boosted pilots within 5%. The residual that this leaves in the rebuilt
+interference is far below the interference itself.
+
+The modulation of a data carrier comes from its layer. Carrier k lies in
+spectral segment min(k / 216, 12). LAYER_MAP gives the segment's layer (0 for A,
+1 for B, 2 or 3 for C), and LAYER_MOD that layer's modulation (0 QPSK, 1 16-QAM,
+2 or 3 64-QAM).
+
+3.6 Decisions and their memory
+------------------------------
+
+A decision is stored as one byte, bits 3:0 the real level and bits 7:4 the
+imaginary level, each a signed 4-bit value. Level 0 on both parts is the zero
+decision. A data carrier stores its level pair, a control carrier (+1, 0) or
+(-1, 0) for the sign of its BPSK decision, and a pilot stores 0. On reading, a
+control carrier's byte becomes (+9, 0) or (-9, 0) by the sign of its real part
+(0 stays 0), and a pilot's byte is replaced by its known level.
+
+The decision memory is the thirteenth SRAM. It holds eight carriers to a 64-bit
+word, carrier j in word j / 8 at byte j mod 8, in 352 words. Decisions are
+written in every pass through the bit mask, one byte at a time, and read ahead
+for the higher neighbours of the next pass.
+
+3.7 Soft symbol and channel-state weight
+----------------------------------------
+
+Pass 3 delivers, for each data carrier, the soft symbol and its channel-state
+weight.
+
+.. code-block:: text
+
+   sym.re = sign(u.re) * min(floor(|u.re| * 128 / Gs), 2047)      0 if Gs = 0
+   sym.im = sign(u.im) * min(floor(|u.im| * 128 / Gs), 2047)
+   csw    = min(G >> 10, 1023)
+
+The quotient is truncated towards zero, and a 64-QAM corner point is near
+±896. The output word also carries the carrier's layer (as LAYER_MAP gives it)
+and marks the first and last data carrier of the symbol.
+
+3.8 Widths
+----------
+
+The bounds below follow from the input widths at Q = 2. The RTL sizes each value
+from Q, and holds at least these ranges.
+
+================  ====================================  ==============
+Value             Bound of each part                    Signed width
+================  ====================================  ==============
+a                 [-512, 511]                           10
+I                 36,864                                17
+r                 40,960                                17
+Z                 209,715,200                           29
+C1, C2            2,097,152                             23
+Zs                13,107,200                            25
+C1s, C2s          131,072                               19
+u, W              17,825,792                            26
+G                 2,621,440 (unsigned)                  22 unsigned
+Gs                163,840 (unsigned)                    18 unsigned
+================  ====================================  ==============
+
+4 Decision loop
+===============
+
+The loop carries the decision of carrier k-1 to that of carrier k in two cycles.
+Everything that does not depend on the two newest decisions is computed ahead of
+it. The loop holds only the product C1s(k) x(k-1), the subtraction from W(k) and
+the slicer, with one register between the subtraction and the slicer. The
+product is a select among precomputed multiples of C1s (1, 2, 3, 5, 6, 7 and 9
+times), negated by the sign of the level. The thresholds 2Gs, 4Gs and 6Gs are
+formed ahead of the loop, so no division lies in it.
+
+A registered flag beside the decision register tells the loop to feed back zero
+(pass 1 data and control carriers). The flag and the carrier's channel-state
+weight are formed in the stage ahead of the loop. The loop keeps 0.5 ns of slack
+at the slow corner for a further gate on the fed-back decision. The leaves of the
+clock tree at the slicer and decision loop drive at most six sinks, so that flops
+added later can join them.
+
+The decisions of the current pass for carriers below k-2 reach the combiner by
+carrier index, not by position, so a gap in issue changes no result.
+
+5 Clocks and resets
+===================
+
+5.1 Clocks
+----------
+
+The two clocks are asynchronous to each other.
+
+==========  =====================  ==============  ==========  ==========
+Clock       Functional period      Shift period    Setup unc.  Hold unc.
+==========  =====================  ==============  ==========  ==========
+``clk``     8.203 ns (121.905 MHz) 40 ns           0.25 ns     0.05 ns
+``hclk``    16.666 ns (60 MHz)     40 ns           0.4 ns      0.05 ns
+==========  =====================  ==============  ==========  ==========
+
+The core clock is 15 times the 512/63 MHz sample rate.
+
+5.2 Crossings
+-------------
+
+The register file is on ``clk``. The AHB slave on ``hclk`` passes each transfer
+to ``clk`` through a four-phase request and acknowledge handshake. Address, write
+data and direction are held stable while the request is high, so the crossing is
+qualified by the synchronized request. The read data and the response are held
+while the acknowledge is high and are qualified by the synchronized
+acknowledge. Each synchronizer has two stages.
+
+The interrupt is a level on ``clk``, synchronized into ``hclk`` and registered
+before the port.
+
+5.3 Core reset
+--------------
+
+``rst_n`` is asynchronous and is synchronized inside the block; it asserts at
+once and deasserts after two ``clk`` edges. A reset of the core domain alone
+clears the canceller and the registers and holds ``bin_ready`` and
+``sym_valid`` low. The AHB slave learns of it through a two-stage synchronizer on
+``hclk`` that ``rst_n`` itself does not reset, and uses only that output. From
+then until the core has left reset, every transfer ends with an ERROR response
+and the slave withdraws its request. A transfer that the core has already
+acknowledged completes with OKAY, and a read then returns the value read before
+the reset, since the read-data register is not reset.
+
+``rst_n`` must stay low for at least four ``hclk`` cycles (66.7 ns), so that the
+request has fallen before the core leaves reset.
+
+5.4 Fabric reset
+----------------
+
+``ahb_hresetn`` is deasserted synchronously with ``hclk`` by the fabric, as AMBA
+requires, and resets the AHB slave directly. A reset of the fabric domain alone
+clears the slave and the interrupt flop. The address, write data and direction
+registers are not reset and are loaded only when a new request may be raised, so
+a write that the core has already seen completes whole. The slave's acknowledge
+synchronizer resets to its busy value, so no new request is raised until the
+core's acknowledge has been seen low.
+
+``ahb_hresetn`` must stay low for at least four ``hclk`` cycles, which covers
+the core's three ``clk`` cycles to drop its acknowledge.
+
+5.5 Modes
+---------
+
+Two modes are timed. In ``func``, ``scan_mode`` is held at 0 and ``scan_en`` is
+left free with its port budget, so that the scan-enable tree to every scan flop
+and clock gate is timed in one mode. In ``shift``, both are held at 1 and both
+clocks run at 25 MHz. ``scan_mode`` bypasses the core reset synchronizer and
+``scan_en`` opens every clock gate. There are eight scan chains. Chains 0 to 6
+are on ``clk`` and balanced by length, and chain 7 is on ``hclk``.
+
+6 Memories
+==========
+
+All thirteen macros are RM_IHPSG13_1P_512x64_c2_bm_bist (784.48 x 191.34 um).
+A_DLY is tied high, the BIST pins low, and the symbol buffers' bit mask high.
+
+At the slow corner the clock-to-output time is 6.45 ns, or 6.77 ns with the 5%
+derate, against an 8.203 ns period. Every read bit is therefore captured in a
+flop next to its pin. Hold times are long, 0.85 ns on the address and 1.05 to
+1.22 ns on data and bit mask at the slow corner. The SRAM clock pins are driven
+from a branch of the tree that arrives about 1.0 ns ahead of the register leaves
+at the slow corner. This pays most of the hold and leaves the write path over
+6.5 ns, since the SRAM's setup times are negative. The remaining hold is
+repaired with delay cells in the channels, budgeted at up to 1,000 cells.
+
+7 Floorplan
+===========
+
+The die is a 3:2 rectangle at 46% utilization, counting standard cells and
+macros over the core. The macros take 1.951 mm2. The cells are estimated at
+0.92 mm2 as routed, so the core is about 6.2 mm2 and the first die about
+3,060 x 2,040 um. The outline is derived again from the routed cell area of the
+first full pass and then fixed.
+
+Buffer A stands along the west edge and buffer B along the east edge, each as
+three pairs of macros stacked from the north edge. In each pair the upper macro
+is R0 and the lower MX, so both face a shared horizontal channel of 120 um that
+holds the capture flops and write registers. The central corridor holds the
+window, combiner and slicer, with the bin writer in its south-west and the
+formatter in its south-east. The decision SRAM stands at the north end of the
+corridor in R0, with its pins facing the slicer. The AHB slave, register file
+and scan control sit in the south-west corner, next to their pins.
+
+Signals route on Metal1 to Metal5. The grid has Metal1 follow pins, Metal5
+straps east-west and TopMetal1 straps north-south, which are the block's supply
+pins. TopMetal2 belongs to the chip. Static IR drop is held to 3% on each rail,
+computed with feed points where the chip's TopMetal2 straps cross the block's
+TopMetal1 straps, assumed every 200 um.
+
+8 Timing budgets
+================
+
+Port budgets count from the mean clock arrival at the registers.
+
+====================  ==============  ========  ========  ============  ======
+Ports                 Mode            Input     Output    Driver        Load
+====================  ==============  ========  ========  ============  ======
+``bin_*``             func            4.1 ns    4.1 ns    sg13g2_buf_4  50 fF
+``sym_*``             func            3.3 ns    3.3 ns    sg13g2_buf_4  20 fF
+``ahb_*``, ``irq``    func            8.3 ns    7.5 ns    sg13g2_buf_4  30 fF
+``scan_*``            func, shift     25%       25%       sg13g2_buf_4  30 fF
+other ports           shift           10 ns     10 ns     sg13g2_buf_4  30 fF
+====================  ==============  ========  ========  ============  ======
+
+Every output is driven by a flop. Inputs reach their first flops through no more
+logic than their budget allows. The AHB address phase decides ``ahb_hreadyout``
+and ``ahb_hresp`` for the next cycle, and ``sym_ready`` enables the output
+register directly.
+
+Two reserves are held for later changes. The channel-state weight reaches the
+stage ahead of the loop, and the loop keeps 0.5 ns of slack. The formatter's
+last stage before the FIFO write keeps 2 ns.

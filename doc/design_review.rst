@@ -1,0 +1,144 @@
+.. ----------------------------------------------------------------
+.. design_review.rst  Faults found in the plan and their fixes
+.. ----------------------------------------------------------------
+
+==========================
+ICI Canceller Plan Review
+==========================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each fault below was shown with a failing case, and the plan and
+specification were changed as stated. The last column names the test or run
+that covers the fault. Rows 12 to 14 come from a second reading of the plan,
+made after the specification was written.
+
+2 Faults
+========
+
+The faults are listed below with their severity and fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Two symbols back to back. The second symbol's last bin is accepted at
+       cycle 5,617 but the sequencer is busy with the first until about
+       19,663, so it leaves about 30,960 cycles after its last bin.
+     - serious
+     - The writer accepts a symbol's last bin only when the previous symbol's
+       pass 3 has issued its last carrier.
+     - bench run ``workload``, ``FIGURE latency_cycles`` below 18,000
+   * - 2
+     - The core was sized on 0.7 mm2 of synthesized cells, before scan, clock
+       tree and repair, so routed utilization would reach 48 to 50%.
+     - serious
+     - The estimate uses 0.92 mm2 as routed, and the outline is derived from
+       the routed cell area of the first full pass.
+     - utilization of the routed design, recorded in ``runs/``
+   * - 3
+     - An output FIFO of 8 credits against about 60 cycles from issue to the
+       FIFO limits pass 3 to 7.5 cycles a carrier.
+     - serious
+     - A 32-entry FIFO, with credits taken only by pass-3 data carriers.
+     - bench runs ``workload`` (``FIGURE carrier_cycles`` at 2.0) and the
+       back-pressure runs
+   * - 4
+     - SRAM data and bit-mask hold is 1.05 to 1.22 ns at the slow corner, so an
+       SRAM clock 0.5 ns early still leaves about 900 pins needing 0.6 to
+       0.8 ns of delay.
+     - serious
+     - The SRAM clock branch arrives about 1.0 ns early, and up to 1,000 delay
+       cells are budgeted in the channels.
+     - sign-off hold slack at both corners in both modes, hold-cell count in
+       ``runs/``
+   * - 5
+     - A rounding reserve on the FIFO read stage loses its guard and sticky
+       bits in synthesis, and round half to even of 2,047.5 wraps to -2,048.
+     - minor
+     - Rounding goes in the formatter's last stage before the FIFO write, which
+       keeps 2 ns, with a clamp at +2,047. The change adds its own guard and
+       sticky logic.
+     - the rounding change's bench cases at ties, +2,047.5 and -2,048.5
+   * - 6
+     - With every input registered at the pin, a read's address phase reaches
+       the slave one cycle late and the master takes stale data. A toggling
+       ``sym_ready`` would send a soft symbol twice.
+     - serious
+     - Every output is driven by a flop, and inputs reach their first flops
+       through the decode that their budget allows. ``sym_ready`` enables the
+       output register directly.
+     - bench runs ``ahb`` (back-to-back and IDLE) and ``toggle``
+   * - 7
+     - With ``scan_en`` constant in every mode, no mode times the scan-enable
+       tree.
+     - serious
+     - ``func`` holds only ``scan_mode`` at 0 and times ``scan_en`` with its
+       port budget. ``shift`` holds both at 1.
+     - ``signoff run --early`` and the full run in both modes
+   * - 8
+     - A one-cycle fabric reset during a handshake clears the acknowledge
+       synchronizer while the core's acknowledge is still high, and the next
+       read returns the previous transfer's data.
+     - serious
+     - ``ahb_hresetn`` lasts at least four ``hclk`` cycles, and the
+       acknowledge synchronizer resets to its busy value.
+     - bench run ``fabric_reset``
+   * - 9
+     - ``rst_n`` falls after the acknowledge was synchronized. The read data
+       clears at once and the slave completes the read with OKAY and 0x0.
+     - serious
+     - The core's read-data register is not reset, so an acknowledged read
+       returns the value read before the reset. Any other transfer ends with
+       ERROR (see row 12).
+     - bench run ``core_reset``
+   * - 10
+     - A 64-QAM decision uses all 64 codes of 6 bits, so an erased decision has
+       no code, and the leaves at the loop were full.
+     - serious
+     - Decisions carry a zero code used in the base design, the channel-state
+       weight reaches the stage ahead of the loop, and the leaves there drive
+       at most six sinks.
+     - the erasure change's frozen check and its signed-off slack
+   * - 11
+     - After a lost bin, a restart that waits for the next symbol start finds
+       the count already at 0, and every later symbol stays shifted.
+     - serious
+     - Restart is a command that acts on the next accepted bin.
+     - bench run ``restart``
+   * - 12
+     - A read waits when ``rst_n`` falls just before an ``hclk`` edge. Flops
+       that the reset clears asynchronously and flops that sample it as data
+       disagree, and the master sees a one-cycle ERROR.
+     - serious
+     - The slave sees the core reset only through a two-stage ``hclk``
+       synchronizer that ``rst_n`` does not reset, and masks the acknowledge
+       synchronously.
+     - bench run ``core_reset`` (reset in each cycle of a transfer) and the
+       crossing check
+   * - 13
+     - ``ahb_hresetn`` falls after the core has seen a write request. Address,
+       data and direction clear while the core still acts on the request, and
+       the register captures a mixture of old and cleared bits.
+     - serious
+     - The address, data and direction flops are not reset and load only when
+       a new request may be raised.
+     - bench run ``fabric_reset`` (reset in each cycle of a write)
+   * - 14
+     - Symbols back to back, with a new kernel and modulation written during
+       the first. The second symbol starts while about 30 carriers of the
+       first are still in the pipeline, and they are sliced with the new
+       configuration.
+     - serious
+     - The configuration is applied per carrier at the window entry, and the
+       layer and modulation travel with the carrier, so carriers in flight
+       keep their own symbol's configuration at no cost in throughput.
+     - bench run ``config``

@@ -87,7 +87,7 @@ def test_noiseless_leakage_is_cancelled():
     config = mixed_configuration(make_cases.WORKLOAD_KERNEL)
     words, levels, kinds = random_symbol(rng, config, 90)
     trace = []
-    model.process_symbol(words, config, Q, trace)
+    model.process_symbol(words, config, make_cases.Q, trace)
     decisions = decisions_by_pass(trace)
     data = [k for k in range(CARRIERS) if kinds[k] == DATA]
 
@@ -237,6 +237,7 @@ def test_width_bounds():
 # -- Committed cases -----------------------------------------------
 
 def test_committed_cases():
+    case_q = make_cases.Q
     for name, builder in make_cases.CASE_BUILDERS.items():
         folder = make_cases.CASES / name
         bins = read_hex(folder / "bins.hex")
@@ -248,8 +249,8 @@ def test_committed_cases():
 
         outputs = []
         for s in range(len(counts)):
-            config = model.Configuration.from_registers(configs[6 * s:6 * s + 6], Q)
-            result = model.process_symbol(bins[CARRIERS * s:CARRIERS * (s + 1)], config, Q)
+            config = model.Configuration.from_registers(configs[(2 + 2 * case_q) * s:(2 + 2 * case_q) * (s + 1)], case_q)
+            result = model.process_symbol(bins[CARRIERS * s:CARRIERS * (s + 1)], config, case_q)
             assert len(result) == counts[s], f"{name} symbol {s}: {len(result)} outputs, counts.hex {counts[s]}"
             outputs += result
         assert outputs == expected, f"{name}: model output differs from expected.hex"

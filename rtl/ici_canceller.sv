@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------
 
 module ici_canceller #(
-  parameter int Q = 2
+  parameter int Q = 1
 ) (
   input  logic        clk,
   // Also sampled as a level by the fabric side
@@ -111,7 +111,7 @@ module ici_canceller #(
   // Window
   logic [63:0]               decision_word;
   logic [4*Q:0][2*Q:0][19:0] window_coefficients;
-  logic [4*Q:0][7:0]         window_levels;
+  logic [2*Q-1:0][2*Q-1:0][29:0] window_products;
   logic [2*Q:0][23:0]        window_bins;
   logic                      issue_valid;
   logic [11:0]               issue_index;

@@ -43,8 +43,9 @@ Port               Dir    Width  Clock     Function
 =================  =====  =====  ========  ==============================================
 
 ``bin_data`` and ``bin_valid`` must hold while ``bin_valid`` is high and
-``bin_ready`` is low. ``sym_data`` holds while ``sym_valid`` is high and
-``sym_ready`` is low. ``sym_ready`` may change in any cycle.
+``bin_ready`` is low. Once raised, ``sym_valid`` stays high and ``sym_data``
+holds until the word is taken, a core reset excepted. ``sym_ready`` may change
+in any cycle.
 
 2 Words
 =======
@@ -170,6 +171,9 @@ write in flight, fabric       the register is written whole or not at all
 reset
 first transfer after either   served normally once the core is out of reset
 reset
+transfer within five ``hclk``  may end with ERROR and then changes nothing, since the
+cycles of the release of      slave learns of the release through its synchronizer
+``rst_n``
 ============================  ==========================================================
 
 5 Meeting requests

@@ -20,8 +20,10 @@ interference rebuilt from the current decisions is subtracted before the bins
 are combined again. Pilots take their known values in every pass. The third
 pass delivers the soft symbols.
 
-Q is a parameter of the top module ``ici_canceller``. It is 2 by default and may
-be set from 1 to 3. Throughput does not depend on Q. The block runs on the core
+Q is a parameter of the top module ``ici_canceller``, legal from 1 to 3. It was
+planned at 2 and set to 1 after the first synthesis, which gave 58,266 logic
+cells at Q = 2, 33,324 at Q = 1 and 86,358 at Q = 3 against the planned 32,000.
+Throughput does not depend on Q. The block runs on the core
 clock ``clk`` (121.905 MHz) and has an AHB-Lite slave on the fabric clock
 ``hclk`` (60 MHz). Ports, word formats and registers are given in the interface
 description. This document fixes the arithmetic exactly, so that the reference
@@ -254,7 +256,8 @@ and marks the first and last data carrier of the symbol.
 3.8 Widths
 ----------
 
-The bounds below follow from the input widths at Q = 2. The RTL sizes each value
+The bounds below follow from the input widths at Q = 2, the largest planned
+value. The RTL sizes each value
 from Q, and holds at least these ranges.
 
 ================  ====================================  ==============

@@ -1,0 +1,177 @@
+# ----------------------------------------------------------------
+# Makefile  Flow stages, checks and sign-off of ici_canceller
+# ----------------------------------------------------------------
+
+DESIGN      := ici_canceller
+DESIGN_JSON ?= design.json
+BUILD_DIR   ?= build/$(DESIGN)
+CONFIG      := signoff/$(DESIGN).toml
+THREADS     := 8
+
+OPENROAD    := openroad -exit -no_init -threads $(THREADS)
+YOSYS       := yosys
+SIGNOFF     := signoff run $(CONFIG)
+
+export BUILD_DIR DESIGN_JSON
+
+.PHONY: all synth floorplan place cts route final ci signoff check-floorplan \
+        ci-function ci-flow ci-early ci-floorplan ci-floorplan-case FORCE
+.DELETE_ON_ERROR:
+
+all: final
+
+# ================================================================
+# Stage inputs
+# ================================================================
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+SETTINGS  := flow/settings.tcl flow/common.tcl constraints/func.sdc constraints/flow.sdc
+
+SYNTH_INPUTS     := flow/synth.tcl flow/abc.script flow/settings.tcl $(DESIGN_JSON) $(RTL_FILES)
+FLOORPLAN_INPUTS := flow/floorplan.tcl $(SETTINGS) $(BUILD_DIR)/1_synth.v
+MACROS_INPUTS    := flow/macros.tcl $(SETTINGS) $(BUILD_DIR)/2_1_floorplan.odb
+PINS_INPUTS      := flow/pins.tcl flow/pins/south.order flow/pins/west.order $(SETTINGS) $(BUILD_DIR)/2_2_macros.odb
+GRID_INPUTS      := flow/grid.tcl $(SETTINGS) $(BUILD_DIR)/2_3_pins.odb
+GLOBAL_INPUTS    := flow/global_place.tcl flow/scan_stitch.tcl $(SETTINGS) $(BUILD_DIR)/2_4_grid.odb
+DETAIL_INPUTS    := flow/detail_place.tcl $(SETTINGS) $(BUILD_DIR)/3_1_global_place.odb
+CTS_INPUTS       := flow/cts.tcl $(SETTINGS) $(BUILD_DIR)/3_2_detail_place.odb
+ROUTE_INPUTS     := flow/route.tcl $(SETTINGS) $(BUILD_DIR)/4_cts.odb
+FINAL_INPUTS     := flow/final.tcl $(SETTINGS) $(BUILD_DIR)/5_route.odb
+
+# A stage is redone when the content of its inputs changes. Each stamp
+# holds a hash of the inputs and is rewritten only when the hash differs.
+define stamp
+	@mkdir -p $(BUILD_DIR)/logs
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@echo "$(DESIGN_JSON) $(THREADS)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one stage script and shows the end of its log on failure.
+define run_stage
+	@echo "== $(1)"
+	@$(2) > $(BUILD_DIR)/logs/$(1).log 2>&1 || { tail -40 $(BUILD_DIR)/logs/$(1).log; exit 1; }
+	@grep -h "setup wns" $(BUILD_DIR)/logs/$(1).log || true
+endef
+
+# ================================================================
+# Synthesis
+# ================================================================
+synth: $(BUILD_DIR)/1_synth.v
+
+$(BUILD_DIR)/1_synth.stamp: $(SYNTH_INPUTS) FORCE
+	$(stamp)
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
+	$(call run_stage,1_synth,$(YOSYS) -c flow/synth.tcl)
+	@cat $(BUILD_DIR)/reports/synth_counts.txt
+
+# ================================================================
+# Floorplan, macros, pins and grid
+# ================================================================
+floorplan: $(BUILD_DIR)/2_4_grid.odb
+
+$(BUILD_DIR)/2_1_floorplan.stamp: $(FLOORPLAN_INPUTS) FORCE
+	$(stamp)
+$(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/2_1_floorplan.stamp
+	$(call run_stage,2_1_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD_DIR)/2_2_macros.stamp: $(MACROS_INPUTS) FORCE
+	$(stamp)
+$(BUILD_DIR)/2_2_macros.odb: $(BUILD_DIR)/2_2_macros.stamp
+	$(call run_stage,2_2_macros,$(OPENROAD) flow/macros.tcl)
+
+$(BUILD_DIR)/2_3_pins.stamp: $(PINS_INPUTS) FORCE
+	$(stamp)
+$(BUILD_DIR)/2_3_pins.odb: $(BUILD_DIR)/2_3_pins.stamp
+	$(call run_stage,2_3_pins,$(OPENROAD) flow/pins.tcl)
+
+$(BUILD_DIR)/2_4_grid.stamp: $(GRID_INPUTS) FORCE
+	$(stamp)
+$(BUILD_DIR)/2_4_grid.odb: $(BUILD_DIR)/2_4_grid.stamp
+	$(call run_stage,2_4_grid,$(OPENROAD) flow/grid.tcl)
+
+# ================================================================
+# Placement
+# ================================================================
+place: $(BUILD_DIR)/3_2_detail_place.odb
+
+$(BUILD_DIR)/3_1_global_place.stamp: $(GLOBAL_INPUTS) FORCE
+	$(stamp)
+$(BUILD_DIR)/3_1_global_place.odb: $(BUILD_DIR)/3_1_global_place.stamp
+	$(call run_stage,3_1_global_place,$(OPENROAD) flow/global_place.tcl)
+
+$(BUILD_DIR)/3_2_detail_place.stamp: $(DETAIL_INPUTS) FORCE
+	$(stamp)
+$(BUILD_DIR)/3_2_detail_place.odb: $(BUILD_DIR)/3_2_detail_place.stamp
+	$(call run_stage,3_2_detail_place,$(OPENROAD) flow/detail_place.tcl)
+
+# ================================================================
+# Clock tree, routing and GDS
+# ================================================================
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+final: $(BUILD_DIR)/6_final.gds
+
+$(BUILD_DIR)/4_cts.stamp: $(CTS_INPUTS) FORCE
+	$(stamp)
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp
+	$(call run_stage,4_cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD_DIR)/5_route.stamp: $(ROUTE_INPUTS) FORCE
+	$(stamp)
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp
+	$(call run_stage,5_route,$(OPENROAD) flow/route.tcl)
+
+$(BUILD_DIR)/6_final.stamp: $(FINAL_INPUTS) FORCE
+	$(stamp)
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.stamp
+	$(call run_stage,6_final,$(OPENROAD) flow/final.tcl)
+
+# ================================================================
+# Floorplan and scan check
+# ================================================================
+PLACED      ?= $(BUILD_DIR)/3_1_global_place.odb
+CHECK_CASE  := tests/cases/floorplan_west_bin.order
+
+check-floorplan: $(PLACED)
+	PLACED=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
+
+# ================================================================
+# Continuous integration
+# ================================================================
+ci-function:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff-ci-function
+
+ci-flow: $(BUILD_DIR)/3_1_global_place.odb
+
+ci-early:
+	$(SIGNOFF) --early $(PLACED) --out build/signoff-ci-early
+
+ci-floorplan:
+	PLACED=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must reject a pin order that puts a bin input on the west edge.
+ci-floorplan-case:
+	@! PLACED=$(PLACED) PIN_ORDER_WEST=$(CHECK_CASE) $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BUILD_DIR)/logs/check_floorplan_case.log 2>&1
+	@grep -q "FAIL pin sides" $(BUILD_DIR)/logs/check_floorplan_case.log
+	@echo "the check rejects $(CHECK_CASE)"
+
+ci:
+	@passed=0; failed=0; \
+	for step in ci-function ci-flow ci-early ci-floorplan ci-floorplan-case; do \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "PASS $$step"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$step"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ================================================================
+# Sign-off
+# ================================================================
+signoff: final
+	$(SIGNOFF) --out build/signoff-$(DESIGN)
+
+FORCE:

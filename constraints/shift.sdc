@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------
+# shift.sdc  Scan shift constraints of ici_canceller
+# ----------------------------------------------------------------
+
+# ================================================================
+# Clocks
+# ================================================================
+create_clock -name clk  -period 40.0 [get_ports clk]
+create_clock -name hclk -period 40.0 [get_ports hclk]
+
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+set_clock_uncertainty -setup 0.40 [get_clocks hclk]
+set_clock_uncertainty -hold  0.05 [get_clocks hclk]
+
+# ================================================================
+# Test controls
+# ================================================================
+# Shift holds scan mode, which bypasses the core reset synchronizer.
+set_case_analysis 1 [get_ports scan_mode]
+# Shift holds the enable, which selects the scan input of every flop
+# and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# ================================================================
+# Drivers, loads and derates
+# ================================================================
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+set_load 0.050 [get_ports bin_ready]
+set_load 0.030 [get_ports {sym_data[*] sym_valid ahb_hrdata[*] ahb_hreadyout ahb_hresp irq scan_out[*]}]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+
+# ================================================================
+# Core clock interfaces
+# ================================================================
+set clk_outside [at_mean_arrival clk]
+
+# Reset, bin input and soft-symbol output
+set_input_delay  {*}$clk_outside -max 10.0 [get_ports {rst_n bin_data[*] bin_valid sym_ready}]
+set_input_delay  {*}$clk_outside -min 0.0  [get_ports {rst_n bin_data[*] bin_valid sym_ready}]
+set_output_delay {*}$clk_outside -max 10.0 [get_ports {bin_ready sym_data[*] sym_valid}]
+set_output_delay {*}$clk_outside -min 0.0  [get_ports {bin_ready sym_data[*] sym_valid}]
+
+# Scan chains 0 to 6 and test controls
+set_input_delay  {*}$clk_outside -max 10.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en scan_mode}]
+set_input_delay  {*}$clk_outside -min 0.0  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en scan_mode}]
+set_output_delay {*}$clk_outside -max 10.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$clk_outside -min 0.0  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+
+# ================================================================
+# Fabric clock interfaces
+# ================================================================
+set hclk_outside [at_mean_arrival hclk]
+
+# AHB-Lite slave and interrupt
+set_input_delay  {*}$hclk_outside -max 10.0 [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay  {*}$hclk_outside -min 0.0  [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_output_delay {*}$hclk_outside -max 10.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp irq}]
+set_output_delay {*}$hclk_outside -min 0.0  [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp irq}]
+
+# Scan chain 7
+set_input_delay  {*}$hclk_outside -max 10.0 [get_ports scan_in[7]]
+set_input_delay  {*}$hclk_outside -min 0.0  [get_ports scan_in[7]]
+set_output_delay {*}$hclk_outside -max 10.0 [get_ports scan_out[7]]
+set_output_delay {*}$hclk_outside -min 0.0  [get_ports scan_out[7]]
+
+# ================================================================
+# Crossings between clk and hclk
+# ================================================================
+# The clocks are asynchronous in shift too. No chain crosses, and the
+# remaining crossings enter synchronizers, so one shift period bounds them.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+# Bounded as above.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# Synchronizers absorb a hold miss between asynchronous clocks.
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
+# As above, in the other direction.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -1,0 +1,108 @@
+# ----------------------------------------------------------------
+# settings.tcl  Flow settings of ici_canceller by stage
+# ----------------------------------------------------------------
+
+# ================================================================
+# Kit
+# ================================================================
+set design_name          ici_canceller
+set kit_ref              $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir         $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_master          RM_IHPSG13_1P_512x64_c2_bm_bist
+
+set tech_lef             $platform_dir/lef/sg13g2_tech.lef
+set cell_lef             $platform_dir/lef/sg13g2_stdcell.lef
+set sram_lef             $kit_ref/sg13g2_sram/lef/$sram_master.lef
+
+set corner_names         {slow fast}
+set corner_libs(slow)    [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                              $kit_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set corner_libs(fast)    [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                              $kit_ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+
+set dont_use_cells       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+                          sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
+set tie_high             {sg13g2_tiehi L_HI}
+set tie_low              {sg13g2_tielo L_LO}
+set thread_count         8
+
+# ================================================================
+# Synthesis
+# ================================================================
+set synth_period_ps      8203
+set synth_driver         sg13g2_buf_4
+set synth_load_ff        6.0
+
+# ================================================================
+# Floorplan
+# ================================================================
+set die_area             {0 0 3060 2040}
+set core_area            {10.08 11.34 3049.92 2029.86}
+set site_name            CoreSite
+set track_pitch_x        0.48
+set track_pitch_y        0.42
+set utilization_target   46.0
+
+# ================================================================
+# Macros
+# ================================================================
+set macro_columns        {20.16 2255.04}
+set macro_north_y        2019.78
+set macro_channel        120.0
+set macro_pair_gap       15.12
+set macro_pairs          3
+set decision_x           1137.6
+set macro_halo           5.04
+
+# ================================================================
+# Pins
+# ================================================================
+set pin_order_south      flow/pins/south.order
+set pin_order_west       flow/pins/west.order
+set south_pin_layer      Metal2
+set west_pin_layer       Metal3
+set south_pin_pitch      10.08
+set west_pin_pitch       3.36
+set west_pin_start       30.24
+set south_ports          {bin_* sym_* clk rst_n}
+
+# ================================================================
+# Power grid
+# ================================================================
+set rail_width           0.44
+set top_strap_layer      TopMetal1
+set top_strap_width      3.2
+set top_strap_pitch      100.8
+set top_strap_offset     25.2
+set sram_strap_width     2.0
+set sram_strap_pitch     30.24
+set sram_strap_offset    10.08
+
+# ================================================================
+# Placement and scan
+# ================================================================
+set place_density        0.55
+set scan_chains          8
+set scan_clock_chains    {clk 7 hclk 1}
+set scan_enable_port     scan_en
+
+# ================================================================
+# Clock tree
+# ================================================================
+set clock_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer    sg13g2_buf_16
+set leaf_size            8
+set small_leaf_size      6
+set small_leaf_units     {u_slicer u_register_file u_output_formatter}
+set sram_clock_lead      1.0
+set sram_branch_buffer   sg13g2_buf_8
+set sram_branch_step     250.0
+set sram_delay_cell      sg13g2_dlygate4sd1_1
+set hold_margin          0.05
+
+# ================================================================
+# Routing
+# ================================================================
+set route_layers         Metal2-Metal5
+set clock_layers         Metal3-Metal5
+set layer_adjustment     {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -229,6 +229,24 @@ def region(bounds):
     return range(start, start + length)
 
 
+def near_limit_slopes(config):
+    # Slopes whose leakage into the next bins lands just below the saturation limit
+    slopes = []
+    for m in (-1, 1):
+        kernel = config.kernel[m]
+        for target in (449, 470, 490, 505, 511):
+            for slope_re in range(-256, 256):
+                found = None
+                for slope_im in range(-256, 256):
+                    if (slope_re * kernel[0] - slope_im * kernel[1]) >> 8 == target:
+                        found = (slope_re, slope_im)
+                        break
+                if found:
+                    slopes.append(found)
+                    break
+    return slopes
+
+
 def stress_symbol(symbol, config, rng):
     regions = STRESS_REGIONS[symbol]
     channel = Channel(rng, 300, TRAIN_PATHS, 0.06)
@@ -262,6 +280,8 @@ def stress_symbol(symbol, config, rng):
         noise[k] = 150
     for k in region(regions["heavy_noise"]):
         noise[k] = 400
+    for k, slope in zip(range(1300, 1310), near_limit_slopes(config)):
+        slopes[k] = slope
     for k in (0, 1, 2):
         slopes[k] = (255, -256)
     for k in (CARRIERS - 3, CARRIERS - 2, CARRIERS - 1):

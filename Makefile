@@ -15,7 +15,7 @@ SIGNOFF     := signoff run $(CONFIG)
 export BUILD_DIR DESIGN_JSON
 
 .PHONY: all synth floorplan place cts route final ci signoff check-floorplan \
-        ci-function ci-flow ci-early ci-floorplan ci-floorplan-case FORCE
+        ci-function ci-model ci-xprop ci-xprop-case ci-flow ci-early ci-floorplan ci-floorplan-case FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -129,7 +129,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.stamp
 # ================================================================
 # Floorplan and scan check
 # ================================================================
-PLACED      ?= $(BUILD_DIR)/3_1_global_place.odb
+PLACED      ?= $(BUILD_DIR)/3_2_detail_place.odb
 CHECK_CASE  := tests/cases/floorplan_west_bin.order
 
 check-floorplan: $(PLACED)
@@ -139,9 +139,26 @@ check-floorplan: $(PLACED)
 # Continuous integration
 # ================================================================
 ci-function:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff-ci-function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci-function
 
-ci-flow: $(BUILD_DIR)/3_1_global_place.odb
+ci-model:
+	python3 model/test_model.py
+
+ci-xprop:
+	scripts/xprop.sh
+
+# The check must flag a reset to an unknown value on bin_ready.
+XPROP_CASE := tests/cases/xprop_unknown_reset.sed
+ci-xprop-case:
+	@rm -rf build/xprop-case && mkdir -p build/xprop-case
+	@cp rtl/*.sv build/xprop-case/
+	@sed -i -f $(XPROP_CASE) build/xprop-case/bin_writer.sv
+	@! scripts/xprop.sh "$$(python3 -c 'import json; print(" ".join(f.replace("rtl/", "build/xprop-case/") for f in json.load(open("$(DESIGN_JSON)"))["files"]))')" \
+	    > build/xprop-case.log 2>&1
+	@grep -q "XPROP FAIL" build/xprop-case.log
+	@echo "the check rejects $(XPROP_CASE)"
+
+ci-flow: $(BUILD_DIR)/3_2_detail_place.odb
 
 ci-early:
 	$(SIGNOFF) --early $(PLACED) --out build/signoff-ci-early
@@ -158,7 +175,7 @@ ci-floorplan-case:
 
 ci:
 	@passed=0; failed=0; \
-	for step in ci-function ci-flow ci-early ci-floorplan ci-floorplan-case; do \
+	for step in ci-function ci-model ci-xprop ci-xprop-case ci-flow ci-early ci-floorplan ci-floorplan-case; do \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "PASS $$step"; \
 	    else \

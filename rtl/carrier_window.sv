@@ -92,7 +92,6 @@ module carrier_window #(
   logic [1:0]         incoming_layer;
   logic [23:0]        incoming_bin;
   logic [19:0]        incoming_channel;
-  logic [17:0]        incoming_slope;
   logic [7:0]         incoming_level;
 
   logic [SPAN-1:0][2*Q:0][19:0] record_coefficients;
@@ -280,7 +279,6 @@ module carrier_window #(
     incoming_layer      <= read_layer;
     incoming_bin        <= aligned_absent ? 24'd0 : read_data[23:0];
     incoming_channel    <= aligned_absent ? 20'd0 : read_data[43:24];
-    incoming_slope      <= read_data[61:44];
     incoming_level      <= read_level;
   end
 
@@ -294,13 +292,13 @@ module carrier_window #(
   end
 
   // ----------------------------------------------------------------
-  // Coefficient generation over the next two cycles
+  // Coefficient generation from the bin word, over three cycles
   // ----------------------------------------------------------------
 
-  assign slope_valid  = entry_delay[4];
-  assign slope_absent = incoming_absent;
-  assign slope_index  = incoming_index;
-  assign slope        = incoming_slope;
+  assign slope_valid  = entry_delay[3];
+  assign slope_absent = aligned_absent;
+  assign slope_index  = aligned_index;
+  assign slope        = read_data[61:44];
 
   assign entering_coefficients = {leakage[2*Q-1:Q], incoming_channel, leakage[Q-1:0]};
 

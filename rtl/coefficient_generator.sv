@@ -26,9 +26,14 @@ module coefficient_generator #(
   localparam int LAST_CARRIER = 2808;
 
   logic                 kernel_clk;
+  logic                 held_clk;
+  logic                 product_clk;
   logic                 first_clk;
   logic [2*Q-1:0][19:0] kernel;
-  logic                 second_half;
+  logic                 held_valid;
+  logic                 held_absent;
+  logic [11:0]          held_index;
+  logic [17:0]          held_slope;
   logic [Q-1:0][19:0]   half_coefficients;
   logic [Q-1:0][19:0]   first_coefficients;
 
@@ -52,42 +57,101 @@ module coefficient_generator #(
   end
 
   // ----------------------------------------------------------------
-  // Products, taps m < 0 in the first cycle and m > 0 in the second
+  // Entering carrier, held for the second half
   // ----------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      second_half <= 1'b0;
+      held_valid <= 1'b0;
     end else begin
-      second_half <= slope_valid;
+      held_valid <= slope_valid;
     end
   end
 
+  clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (slope_valid),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_absent <= slope_absent;
+    held_index  <= slope_index;
+    held_slope  <= slope;
+  end
+
+  // ----------------------------------------------------------------
+  // Products, taps m < 0 in the first cycle and m > 0 in the second
+  // ----------------------------------------------------------------
+
+  clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (slope_valid | held_valid),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
   for (genvar u = 0; u < Q; u++) begin : g_unit
+    logic               second_slope;
+    logic               second_tap;
     logic signed [8:0]  slope_re;
     logic signed [8:0]  slope_im;
     logic signed [9:0]  tap_re;
     logic signed [9:0]  tap_im;
+    logic               outside;
+    logic signed [18:0] product_rr;
+    logic signed [18:0] product_ii;
+    logic signed [18:0] product_ri;
+    logic signed [18:0] product_ir;
+    logic               product_outside;
+
+    // Each operand group has its own select next to its multiplexers.
+    // The feedback term, idle while carriers are two cycles apart, keeps
+    // synthesis from merging the copies into one net with a buffer tree.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        second_slope <= 1'b0;
+        second_tap   <= 1'b0;
+      end else begin
+        second_slope <= slope_valid & ~second_slope;
+        second_tap   <= slope_valid & ~second_tap;
+      end
+    end
+
+    assign slope_re = second_slope ? held_slope[8:0] : slope[8:0];
+    assign slope_im = second_slope ? held_slope[17:9] : slope[17:9];
+    assign tap_re   = second_tap ? kernel[u+Q][9:0] : kernel[u][9:0];
+    assign tap_im   = second_tap ? kernel[u+Q][19:10] : kernel[u][19:10];
+
+    // Band-edge mask, tap m = u - Q first and u + 1 second
+    assign outside = second_slope ? (held_absent | (held_index > 12'(LAST_CARRIER - 1 - u)))
+                                  : (slope_absent | (slope_index < 12'(Q - u)));
+
+    always_ff @(posedge product_clk) begin
+      product_rr      <= slope_re * tap_re;
+      product_ii      <= slope_im * tap_im;
+      product_ri      <= slope_re * tap_im;
+      product_ir      <= slope_im * tap_re;
+      product_outside <= outside;
+    end
+
+    // Complex sum in the next cycle
     // The low bits fall away in the floor shift
     /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [19:0] product_re;
-    logic signed [19:0] product_im;
+    logic [19:0]        sum_re;
+    logic [19:0]        sum_im;
     /* verilator lint_on UNUSEDSIGNAL */
     logic signed [11:0] scaled_re;
     logic signed [11:0] scaled_im;
     logic signed [9:0]  saturated_re;
     logic signed [9:0]  saturated_im;
-    logic               outside;
 
-    assign slope_re = slope[8:0];
-    assign slope_im = slope[17:9];
-    assign tap_re   = second_half ? kernel[u+Q][9:0] : kernel[u][9:0];
-    assign tap_im   = second_half ? kernel[u+Q][19:10] : kernel[u][19:10];
+    assign sum_re = 20'(product_rr) - 20'(product_ii);
+    assign sum_im = 20'(product_ri) + 20'(product_ir);
 
-    assign product_re = slope_re * tap_re - slope_im * tap_im;
-    assign product_im = slope_re * tap_im + slope_im * tap_re;
-    assign scaled_re  = product_re[19:8];
-    assign scaled_im  = product_im[19:8];
+    assign scaled_re = sum_re[19:8];
+    assign scaled_im = sum_im[19:8];
 
     // Saturation to 10 bits
     always_comb begin
@@ -107,10 +171,7 @@ module coefficient_generator #(
       end
     end
 
-    // Band-edge mask, tap m = u - Q first and u + 1 second
-    assign outside = second_half ? (slope_index > 12'(LAST_CARRIER - 1 - u)) : (slope_index < 12'(Q - u));
-
-    assign half_coefficients[u] = (slope_absent || outside) ? 20'd0 : {saturated_im, saturated_re};
+    assign half_coefficients[u] = product_outside ? 20'd0 : {saturated_im, saturated_re};
   end
 
   // ----------------------------------------------------------------
@@ -119,7 +180,7 @@ module coefficient_generator #(
 
   clock_gate u_first_gate (
     .clk       (clk),
-    .enable    (slope_valid),
+    .enable    (held_valid),
     .scan_en   (scan_en),
     .gated_clk (first_clk)
   );

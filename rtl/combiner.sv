@@ -118,20 +118,18 @@ module combiner #(
     complex_level_product = {product_im, product_re};
   endfunction
 
-  // Coupling part times a level part, from the odd multiples
-  function automatic logic signed [T_WIDTH-1:0] coupling_product(input logic [4:0][T_WIDTH-1:0] multiples, input logic [3:0] level);
-    logic signed [T_WIDTH-1:0] magnitude;
-    case (level[2:0])
-      3'd1:    magnitude = multiples[0];
-      3'd2:    magnitude = multiples[0] <<< 1;
-      3'd3:    magnitude = multiples[1];
-      3'd4:    magnitude = multiples[2];
-      3'd5:    magnitude = multiples[1] <<< 1;
-      3'd6:    magnitude = multiples[3];
-      3'd7:    magnitude = multiples[4];
-      default: magnitude = '0;
+  // Coupling part times a level magnitude, from the odd multiples
+  function automatic logic [T_WIDTH-1:0] coupling_magnitude(input logic [4:0][T_WIDTH-1:0] multiples, input logic [2:0] index);
+    case (index)
+      3'd1:    coupling_magnitude = multiples[0];
+      3'd2:    coupling_magnitude = multiples[0] << 1;
+      3'd3:    coupling_magnitude = multiples[1];
+      3'd4:    coupling_magnitude = multiples[2];
+      3'd5:    coupling_magnitude = multiples[1] << 1;
+      3'd6:    coupling_magnitude = multiples[3];
+      3'd7:    coupling_magnitude = multiples[4];
+      default: coupling_magnitude = '0;
     endcase
-    coupling_product = level[3] ? -magnitude : magnitude;
   endfunction
 
   // ----------------------------------------------------------------
@@ -195,122 +193,192 @@ module combiner #(
   end
 
   // ----------------------------------------------------------------
-  // Coupling coefficients and gain, cycles 0 and 1
+  // Coupling coefficients and gain, cycles 0 to 2
   // ----------------------------------------------------------------
 
   localparam int C1_UNITS   = 2*Q;
   localparam int C2_UNITS   = 2*Q - 1;
   localparam int GAIN_UNITS = Q + 1;
 
-  logic signed [20:0] c1_first  [C1_UNITS];
-  logic signed [20:0] c1_second [C1_UNITS];
-  logic signed [20:0] c2_first  [C2_UNITS];
-  logic signed [20:0] c2_second [C2_UNITS];
-  logic        [19:0] gain_first  [GAIN_UNITS];
-  logic        [19:0] gain_second [Q];
+  logic [2*C1_UNITS-1:0][C_WIDTH-1:0] c1_first;
+  logic [2*C1_UNITS-1:0][C_WIDTH-1:0] c1_second;
+  logic [2*C2_UNITS-1:0][C_WIDTH-1:0] c2_first;
+  logic [2*C2_UNITS-1:0][C_WIDTH-1:0] c2_second;
+  logic [4*Q+1:0][G_WIDTH-1:0]        squares;
 
-  // conj(a) * b: a.re b.re + a.im b.im first, a.re b.im - a.im b.re second.
-  // -b.re is taken as ~b.re + 1, so the second cycle adds a.im once more.
+  // conj(a) * b: a.re b.re and a.im b.im first, a.re b.im and a.im b.re
+  // second. Each product is kept alone and the sums follow in cycle 2.
   for (genvar u = 0; u < C1_UNITS + C2_UNITS; u++) begin : g_coupling_unit
     localparam int DISTANCE = (u < C1_UNITS) ? 1 : 2;
     localparam int TAP      = (u < C1_UNITS) ? u : u - C1_UNITS;
 
+    logic               second;
     logic signed [9:0]  own_re;
     logic signed [9:0]  own_im;
     logic signed [9:0]  lower_re;
     logic signed [9:0]  lower_im;
-    logic signed [9:0]  operand_first;
-    logic signed [9:0]  operand_second;
-    logic signed [9:0]  correction;
-    logic signed [20:0] result;
+    logic signed [9:0]  operand_one;
+    logic signed [9:0]  operand_two;
+    logic signed [19:0] product_one;
+    logic signed [19:0] product_two;
+    logic signed [19:0] first_one;
+    logic signed [19:0] first_two;
+    logic signed [19:0] second_one;
+    logic signed [19:0] second_two;
+
+    // Each unit keeps its own select next to its multipliers. The
+    // feedback term, idle while carriers are two cycles apart, keeps
+    // synthesis from merging the copies into one net with a buffer tree.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        second <= 1'b0;
+      end else begin
+        second <= stage_valid[0] & ~second;
+      end
+    end
 
     assign own_re   = window_coefficients[CENTER][TAP][9:0];
     assign own_im   = window_coefficients[CENTER][TAP][19:10];
     assign lower_re = window_coefficients[CENTER-DISTANCE][TAP+DISTANCE][9:0];
     assign lower_im = window_coefficients[CENTER-DISTANCE][TAP+DISTANCE][19:10];
 
-    assign operand_first  = stage_valid[1] ? lower_im : lower_re;
-    assign operand_second = stage_valid[1] ? ~lower_re : lower_im;
-    assign correction     = stage_valid[1] ? own_im : 10'sd0;
-    assign result         = own_re * operand_first + own_im * operand_second + 21'(correction);
+    assign operand_one = second ? lower_im : lower_re;
+    assign operand_two = second ? lower_re : lower_im;
+    assign product_one = own_re * operand_one;
+    assign product_two = own_im * operand_two;
 
+    always_ff @(posedge stage_clk[0]) begin
+      first_one <= product_one;
+      first_two <= product_two;
+    end
+
+    always_ff @(posedge stage_clk[1]) begin
+      second_one <= product_one;
+      second_two <= product_two;
+    end
+
+    // re adds both products, im subtracts the second
     if (u < C1_UNITS) begin : g_c1
-      always_ff @(posedge stage_clk[0]) begin
-        c1_first[TAP] <= result;
-      end
-      always_ff @(posedge stage_clk[1]) begin
-        c1_second[TAP] <= result;
-      end
+      assign c1_first[2*TAP]    = C_WIDTH'(first_one);
+      assign c1_first[2*TAP+1]  = C_WIDTH'(first_two);
+      assign c1_second[2*TAP]   = C_WIDTH'(second_one);
+      assign c1_second[2*TAP+1] = ~C_WIDTH'(second_two);
     end else begin : g_c2
-      always_ff @(posedge stage_clk[0]) begin
-        c2_first[TAP] <= result;
-      end
-      always_ff @(posedge stage_clk[1]) begin
-        c2_second[TAP] <= result;
-      end
+      assign c2_first[2*TAP]    = C_WIDTH'(first_one);
+      assign c2_first[2*TAP+1]  = C_WIDTH'(first_two);
+      assign c2_second[2*TAP]   = C_WIDTH'(second_one);
+      assign c2_second[2*TAP+1] = ~C_WIDTH'(second_two);
     end
   end
 
-  // |a|^2 of tap 2g first and tap 2g+1 second
+  // |a|^2 of tap 2g first and tap 2g+1 second, each part squared alone
   for (genvar g = 0; g < GAIN_UNITS; g++) begin : g_gain_unit
     localparam int SECOND_TAP = (g < Q) ? 2*g + 1 : 2*g;
 
+    logic               second;
     logic signed [9:0]  part_re;
     logic signed [9:0]  part_im;
-    logic signed [20:0] square_re;
-    logic signed [20:0] square_im;
-    logic [19:0]        result;
+    logic        [18:0] square_re;
+    logic        [18:0] square_im;
+    logic        [18:0] first_re;
+    logic        [18:0] first_im;
 
-    assign part_re = stage_valid[1] ? window_coefficients[CENTER][SECOND_TAP][9:0] : window_coefficients[CENTER][2*g][9:0];
-    assign part_im = stage_valid[1] ? window_coefficients[CENTER][SECOND_TAP][19:10] : window_coefficients[CENTER][2*g][19:10];
-    assign square_re = part_re * part_re;
-    assign square_im = part_im * part_im;
-    assign result    = 20'(square_re + square_im);
-
-    always_ff @(posedge stage_clk[0]) begin
-      gain_first[g] <= result;
+    // Own select, as in the coupling units
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        second <= 1'b0;
+      end else begin
+        second <= stage_valid[0] & ~second;
+      end
     end
 
+    assign part_re   = second ? window_coefficients[CENTER][SECOND_TAP][9:0] : window_coefficients[CENTER][2*g][9:0];
+    assign part_im   = second ? window_coefficients[CENTER][SECOND_TAP][19:10] : window_coefficients[CENTER][2*g][19:10];
+    assign square_re = 19'(part_re * part_re);
+    assign square_im = 19'(part_im * part_im);
+
+    always_ff @(posedge stage_clk[0]) begin
+      first_re <= square_re;
+      first_im <= square_im;
+    end
+
+    assign squares[4*g]   = G_WIDTH'(first_re);
+    assign squares[4*g+1] = G_WIDTH'(first_im);
+
     if (g < Q) begin : g_second
+      logic [18:0] second_re;
+      logic [18:0] second_im;
+
       always_ff @(posedge stage_clk[1]) begin
-        gain_second[g] <= result;
+        second_re <= square_re;
+        second_im <= square_im;
       end
+
+      assign squares[4*g+2] = G_WIDTH'(second_re);
+      assign squares[4*g+3] = G_WIDTH'(second_im);
     end
   end
 
   // Sums and scaling, cycle 2
-  logic signed [C_WIDTH-1:0]  c1_re;
-  logic signed [C_WIDTH-1:0]  c1_im;
-  logic signed [C_WIDTH-1:0]  c2_re;
-  logic signed [C_WIDTH-1:0]  c2_im;
-  logic        [G_WIDTH-1:0]  gain;
+  // The low bits fall away in the floor shift
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [C_WIDTH-1:0]         c1_re;
+  logic [C_WIDTH-1:0]         c1_im;
+  logic [C_WIDTH-1:0]         c2_re;
+  logic [C_WIDTH-1:0]         c2_im;
+  logic [G_WIDTH-1:0]         gain;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [CS_WIDTH-1:0] c1s_re;
   logic signed [CS_WIDTH-1:0] c1s_im;
   logic signed [CS_WIDTH-1:0] c2s_re;
   logic signed [CS_WIDTH-1:0] c2s_im;
   logic        [GS_WIDTH-1:0] gain_scaled;
 
-  always_comb begin
-    c1_re = '0;
-    c1_im = '0;
-    for (int u = 0; u < C1_UNITS; u++) begin
-      c1_re = c1_re + C_WIDTH'(c1_first[u]);
-      c1_im = c1_im + C_WIDTH'(c1_second[u]);
-    end
-    c2_re = '0;
-    c2_im = '0;
-    for (int u = 0; u < C2_UNITS; u++) begin
-      c2_re = c2_re + C_WIDTH'(c2_first[u]);
-      c2_im = c2_im + C_WIDTH'(c2_second[u]);
-    end
-    gain = '0;
-    for (int g = 0; g < GAIN_UNITS; g++) begin
-      gain = gain + G_WIDTH'(gain_first[g]);
-    end
-    for (int g = 0; g < Q; g++) begin
-      gain = gain + G_WIDTH'(gain_second[g]);
-    end
-  end
+  // The subtracted products were inverted, their ones are added here
+  carry_save_sum #(
+    .COUNT (2*C1_UNITS),
+    .WIDTH (C_WIDTH)
+  ) u_c1_re (
+    .operands (c1_first),
+    .carry_in (1'b0),
+    .sum      (c1_re)
+  );
+
+  carry_save_sum #(
+    .COUNT (2*C1_UNITS + 1),
+    .WIDTH (C_WIDTH)
+  ) u_c1_im (
+    .operands ({C_WIDTH'(C1_UNITS - 1), c1_second}),
+    .carry_in (1'b1),
+    .sum      (c1_im)
+  );
+
+  carry_save_sum #(
+    .COUNT (2*C2_UNITS),
+    .WIDTH (C_WIDTH)
+  ) u_c2_re (
+    .operands (c2_first),
+    .carry_in (1'b0),
+    .sum      (c2_re)
+  );
+
+  carry_save_sum #(
+    .COUNT (2*C2_UNITS + 1),
+    .WIDTH (C_WIDTH)
+  ) u_c2_im (
+    .operands ({C_WIDTH'(C2_UNITS - 1), c2_second}),
+    .carry_in (1'b1),
+    .sum      (c2_im)
+  );
+
+  carry_save_sum #(
+    .COUNT (4*Q + 2),
+    .WIDTH (G_WIDTH)
+  ) u_gain (
+    .operands (squares),
+    .carry_in (1'b0),
+    .sum      (gain)
+  );
 
   always_ff @(posedge stage_clk[2]) begin
     c1s_re      <= c1_re[C_WIDTH-1:4];
@@ -356,8 +424,8 @@ module combiner #(
   // Rebuilt interference from the higher neighbours, cycle 1
   // ----------------------------------------------------------------
 
-  logic signed [R_WIDTH-1:0] residual_re [TAPS];
-  logic signed [R_WIDTH-1:0] residual_im [TAPS];
+  logic signed [R_WIDTH-1:0] residual_sum_re [TAPS];
+  logic signed [R_WIDTH-1:0] residual_sum_im [TAPS];
   logic        [19:0]        own_coefficient [TAPS];
 
   // Bin b is bin k+b-Q. Window position p holds carrier k+p-2Q, and the
@@ -387,9 +455,10 @@ module combiner #(
       end
     end
 
+    assign residual_sum_re[b] = sum_re;
+    assign residual_sum_im[b] = sum_im;
+
     always_ff @(posedge stage_clk[1]) begin
-      residual_re[b]     <= sum_re;
-      residual_im[b]     <= sum_im;
       own_coefficient[b] <= window_coefficients[CENTER][b];
     end
   end
@@ -398,14 +467,22 @@ module combiner #(
   // Products with the bins that hold no decision of this pass
   // ----------------------------------------------------------------
 
-  logic signed [Z_WIDTH-1:0] early_re;
-  logic signed [Z_WIDTH-1:0] early_im;
-  logic signed [P_WIDTH-1:0] early_first_a  [TAPS];
-  logic signed [P_WIDTH-1:0] early_first_b  [TAPS];
-  logic signed [P_WIDTH-1:0] early_second_a [TAPS];
-  logic signed [P_WIDTH-1:0] early_second_b [TAPS];
+  logic                                    swap_early_clk;
+  logic [Z_WIDTH-1:0]                      early_re;
+  logic [Z_WIDTH-1:0]                      early_im;
+  logic [2*(TAPS-LATE)-1:0][Z_WIDTH-1:0]   early_first;
+  logic [2*(TAPS-LATE)-1:0][Z_WIDTH-1:0]   early_second;
 
-  // a.re r.re and a.im r.im in cycle 2, a.re r.im and a.im r.re in cycle 3
+  clock_gate u_swap_early_gate (
+    .clk       (clk),
+    .enable    (stage_valid[1] | stage_valid[2]),
+    .scan_en   (scan_en),
+    .gated_clk (swap_early_clk)
+  );
+
+  // a.re r.re and a.im r.im in cycle 2, a.re r.im and a.im r.re in cycle
+  // 3. The residual parts trade places between the two cycles, so that
+  // no select lies ahead of the multipliers.
   for (genvar b = LATE; b < TAPS; b++) begin : g_early
     logic signed [9:0]         coefficient_re;
     logic signed [9:0]         coefficient_im;
@@ -413,37 +490,64 @@ module combiner #(
     logic signed [R_WIDTH-1:0] operand_b;
     logic signed [P_WIDTH-1:0] product_a;
     logic signed [P_WIDTH-1:0] product_b;
+    logic signed [P_WIDTH-1:0] first_a;
+    logic signed [P_WIDTH-1:0] first_b;
+    logic signed [P_WIDTH-1:0] second_a;
+    logic signed [P_WIDTH-1:0] second_b;
+
+    always_ff @(posedge swap_early_clk) begin
+      if (stage_valid[2]) begin
+        operand_a <= operand_b;
+        operand_b <= operand_a;
+      end else begin
+        operand_a <= residual_sum_re[b];
+        operand_b <= residual_sum_im[b];
+      end
+    end
 
     assign coefficient_re = own_coefficient[b][9:0];
     assign coefficient_im = own_coefficient[b][19:10];
-    assign operand_a      = stage_valid[3] ? residual_im[b] : residual_re[b];
-    assign operand_b      = stage_valid[3] ? residual_re[b] : residual_im[b];
     assign product_a      = coefficient_re * operand_a;
     assign product_b      = coefficient_im * operand_b;
 
     always_ff @(posedge stage_clk[2]) begin
-      early_first_a[b] <= product_a;
-      early_first_b[b] <= product_b;
+      first_a <= product_a;
+      first_b <= product_b;
     end
 
     always_ff @(posedge stage_clk[3]) begin
-      early_second_a[b] <= product_a;
-      early_second_b[b] <= product_b;
+      second_a <= product_a;
+      second_b <= product_b;
     end
+
+    assign early_first[2*(b-LATE)]    = Z_WIDTH'(first_a);
+    assign early_first[2*(b-LATE)+1]  = Z_WIDTH'(first_b);
+    assign early_second[2*(b-LATE)]   = Z_WIDTH'(second_a);
+    assign early_second[2*(b-LATE)+1] = ~Z_WIDTH'(second_b);
   end
 
   // Partial Z, cycle 4
-  logic signed [Z_WIDTH-1:0] early_sum_re;
-  logic signed [Z_WIDTH-1:0] early_sum_im;
+  logic [Z_WIDTH-1:0] early_sum_re;
+  logic [Z_WIDTH-1:0] early_sum_im;
 
-  always_comb begin
-    early_sum_re = '0;
-    early_sum_im = '0;
-    for (int b = LATE; b < TAPS; b++) begin
-      early_sum_re = early_sum_re + Z_WIDTH'(early_first_a[b]) + Z_WIDTH'(early_first_b[b]);
-      early_sum_im = early_sum_im + Z_WIDTH'(early_second_a[b]) - Z_WIDTH'(early_second_b[b]);
-    end
-  end
+  carry_save_sum #(
+    .COUNT (2*(TAPS-LATE)),
+    .WIDTH (Z_WIDTH)
+  ) u_early_re (
+    .operands (early_first),
+    .carry_in (1'b0),
+    .sum      (early_sum_re)
+  );
+
+  // The subtracted products were inverted, their ones are added here
+  carry_save_sum #(
+    .COUNT (2*(TAPS-LATE) + 1),
+    .WIDTH (Z_WIDTH)
+  ) u_early_im (
+    .operands ({Z_WIDTH'(TAPS-LATE-1), early_second}),
+    .carry_in (1'b1),
+    .sum      (early_sum_im)
+  );
 
   always_ff @(posedge stage_clk[4]) begin
     early_re <= early_sum_re;
@@ -454,15 +558,18 @@ module combiner #(
   // Bins that hold decisions of this pass
   // ----------------------------------------------------------------
 
-  logic signed [S_WIDTH-1:0] late_re;
-  logic signed [S_WIDTH-1:0] late_im;
+  logic [2*LATE:0][S_WIDTH-1:0] total_terms_re;
+  logic [2*LATE:0][S_WIDTH-1:0] total_terms_im;
 
   if (LATE > 0) begin : g_late
+    logic                      recent_clk;
     logic [11:0]               early_index;
+    logic signed [R_WIDTH-1:0] residual_re  [LATE];
+    logic signed [R_WIDTH-1:0] residual_im  [LATE];
     logic signed [R_WIDTH-1:0] older_re     [LATE];
     logic signed [R_WIDTH-1:0] older_im     [LATE];
-    logic signed [R_WIDTH-1:0] recent_re    [LATE];
-    logic signed [R_WIDTH-1:0] recent_im    [LATE];
+    logic signed [R_WIDTH-1:0] recent_a     [LATE];
+    logic signed [R_WIDTH-1:0] recent_b     [LATE];
     logic        [19:0]        late_coefficient [LATE];
     logic signed [P_WIDTH-1:0] late_first_a  [LATE];
     logic signed [P_WIDTH-1:0] late_first_b  [LATE];
@@ -470,6 +577,13 @@ module combiner #(
     logic signed [P_WIDTH-1:0] late_second_b [LATE];
 
     assign early_index = tags_early[TAG_WIDTH-1 -: 12];
+
+    clock_gate u_recent_gate (
+      .clk       (clk),
+      .enable    (stage_valid[3] | stage_valid[4]),
+      .scan_en   (scan_en),
+      .gated_clk (recent_clk)
+    );
 
     // Fed-back levels of carriers k-2Q .. k-3. The newest decision is
     // taken from the slicer before it reaches the file.
@@ -498,6 +612,11 @@ module combiner #(
         end
       end
 
+      always_ff @(posedge stage_clk[1]) begin
+        residual_re[b] <= residual_sum_re[b];
+        residual_im[b] <= residual_sum_im[b];
+      end
+
       // Cycle 2, carriers k-2Q .. k-4
       always_comb begin
         logic [29:0] term;
@@ -517,29 +636,33 @@ module combiner #(
         older_im[b] <= older_sum_im;
       end
 
-      // Cycle 3, carrier k-3
+      // Cycle 3, carrier k-3. The parts trade places in cycle 4.
       assign recent_term = complex_level_product(lower_coefficient[LATE-1], lower_level[LATE-1]);
 
+      always_ff @(posedge recent_clk) begin
+        if (stage_valid[4]) begin
+          recent_a[b] <= recent_b[b];
+          recent_b[b] <= recent_a[b];
+        end else begin
+          recent_a[b] <= older_re[b] - R_WIDTH'($signed(recent_term[14:0]));
+          recent_b[b] <= older_im[b] - R_WIDTH'($signed(recent_term[29:15]));
+        end
+      end
+
       always_ff @(posedge stage_clk[3]) begin
-        recent_re[b]        <= older_re[b] - R_WIDTH'($signed(recent_term[14:0]));
-        recent_im[b]        <= older_im[b] - R_WIDTH'($signed(recent_term[29:15]));
         late_coefficient[b] <= own_coefficient[b];
       end
 
       // Products in cycles 4 and 5
       logic signed [9:0]         coefficient_re;
       logic signed [9:0]         coefficient_im;
-      logic signed [R_WIDTH-1:0] operand_a;
-      logic signed [R_WIDTH-1:0] operand_b;
       logic signed [P_WIDTH-1:0] product_a;
       logic signed [P_WIDTH-1:0] product_b;
 
       assign coefficient_re = late_coefficient[b][9:0];
       assign coefficient_im = late_coefficient[b][19:10];
-      assign operand_a      = stage_valid[5] ? recent_im[b] : recent_re[b];
-      assign operand_b      = stage_valid[5] ? recent_re[b] : recent_im[b];
-      assign product_a      = coefficient_re * operand_a;
-      assign product_b      = coefficient_im * operand_b;
+      assign product_a      = coefficient_re * recent_a[b];
+      assign product_b      = coefficient_im * recent_b[b];
 
       always_ff @(posedge stage_clk[4]) begin
         late_first_a[b] <= product_a;
@@ -550,19 +673,12 @@ module combiner #(
         late_second_a[b] <= product_a;
         late_second_b[b] <= product_b;
       end
-    end
 
-    always_comb begin
-      late_re = '0;
-      late_im = '0;
-      for (int b = 0; b < LATE; b++) begin
-        late_re = late_re + S_WIDTH'(late_first_a[b]) + S_WIDTH'(late_first_b[b]);
-        late_im = late_im + S_WIDTH'(late_second_a[b]) - S_WIDTH'(late_second_b[b]);
-      end
+      assign total_terms_re[2*b]   = S_WIDTH'(late_first_a[b]);
+      assign total_terms_re[2*b+1] = S_WIDTH'(late_first_b[b]);
+      assign total_terms_im[2*b]   = S_WIDTH'(late_second_a[b]);
+      assign total_terms_im[2*b+1] = ~S_WIDTH'(late_second_b[b]);
     end
-  end else begin : g_no_late
-    assign late_re = '0;
-    assign late_im = '0;
   end
 
   // ----------------------------------------------------------------
@@ -571,16 +687,58 @@ module combiner #(
 
   logic [2:0]                second_index;
   logic [7:0]                second_newest;
+  logic [T_WIDTH-1:0]        magnitude_re_re;
+  logic [T_WIDTH-1:0]        magnitude_im_im;
+  logic [T_WIDTH-1:0]        magnitude_re_im;
+  logic [T_WIDTH-1:0]        magnitude_im_re;
+  logic                      sign_re;
+  logic                      sign_im;
+  logic [M_WIDTH-1:0]        carry_word_re;
+  logic [M_WIDTH-1:0]        carry_word_im;
+  logic [M_WIDTH-1:0]        coupled_sum_re;
+  logic [M_WIDTH-1:0]        coupled_sum_im;
   logic signed [M_WIDTH-1:0] coupled_re;
   logic signed [M_WIDTH-1:0] coupled_im;
 
   assign second_index  = 3'(late_index - 12'd2);
   assign second_newest = (second_index == feedback_index) ? feedback_level : decision_file[second_index];
 
-  // C2s * x(k-2)
+  // C2s * x(k-2). A negated product is taken as its inverse plus one.
+  // re: C2s.re x.re - C2s.im x.im, im: C2s.re x.im + C2s.im x.re
+  assign sign_re         = second_newest[3];
+  assign sign_im         = second_newest[7];
+  assign magnitude_re_re = coupling_magnitude(c2s_multiples_re, second_newest[2:0]);
+  assign magnitude_im_im = coupling_magnitude(c2s_multiples_im, second_newest[6:4]);
+  assign magnitude_re_im = coupling_magnitude(c2s_multiples_re, second_newest[6:4]);
+  assign magnitude_im_re = coupling_magnitude(c2s_multiples_im, second_newest[2:0]);
+  assign carry_word_re   = {{(M_WIDTH-1){1'b0}}, ~sign_im};
+  assign carry_word_im   = {{(M_WIDTH-1){1'b0}}, sign_re};
+
+  carry_save_sum #(
+    .COUNT (3),
+    .WIDTH (M_WIDTH)
+  ) u_coupled_re (
+    .operands ({carry_word_re,
+                M_WIDTH'($signed(magnitude_im_im)) ^ {M_WIDTH{~sign_im}},
+                M_WIDTH'($signed(magnitude_re_re)) ^ {M_WIDTH{sign_re}}}),
+    .carry_in (sign_re),
+    .sum      (coupled_sum_re)
+  );
+
+  carry_save_sum #(
+    .COUNT (3),
+    .WIDTH (M_WIDTH)
+  ) u_coupled_im (
+    .operands ({carry_word_im,
+                M_WIDTH'($signed(magnitude_im_re)) ^ {M_WIDTH{sign_re}},
+                M_WIDTH'($signed(magnitude_re_im)) ^ {M_WIDTH{sign_im}}}),
+    .carry_in (sign_im),
+    .sum      (coupled_sum_im)
+  );
+
   always_ff @(posedge stage_clk[5]) begin
-    coupled_re <= M_WIDTH'(coupling_product(c2s_multiples_re, second_newest[3:0])) - M_WIDTH'(coupling_product(c2s_multiples_im, second_newest[7:4]));
-    coupled_im <= M_WIDTH'(coupling_product(c2s_multiples_re, second_newest[7:4])) + M_WIDTH'(coupling_product(c2s_multiples_im, second_newest[3:0]));
+    coupled_re <= coupled_sum_re;
+    coupled_im <= coupled_sum_im;
   end
 
   // ----------------------------------------------------------------
@@ -589,12 +747,31 @@ module combiner #(
 
   // The low bits fall away in the floor shift
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [S_WIDTH-1:0] total_re;
-  logic signed [S_WIDTH-1:0] total_im;
+  logic [S_WIDTH-1:0] total_re;
+  logic [S_WIDTH-1:0] total_im;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign total_re = S_WIDTH'(early_re) + late_re - (S_WIDTH'(coupled_re) <<< 4);
-  assign total_im = S_WIDTH'(early_im) + late_im - (S_WIDTH'(coupled_im) <<< 4);
+  assign total_terms_re[2*LATE] = S_WIDTH'($signed(early_re));
+  assign total_terms_im[2*LATE] = S_WIDTH'($signed(early_im));
+
+  // The subtracted terms were inverted, their ones are added here
+  carry_save_sum #(
+    .COUNT (2*LATE + 2),
+    .WIDTH (S_WIDTH)
+  ) u_total_re (
+    .operands ({~(S_WIDTH'(coupled_re) <<< 4), total_terms_re}),
+    .carry_in (1'b1),
+    .sum      (total_re)
+  );
+
+  carry_save_sum #(
+    .COUNT (2*LATE + 3),
+    .WIDTH (S_WIDTH)
+  ) u_total_im (
+    .operands ({S_WIDTH'(LATE), ~(S_WIDTH'(coupled_im) <<< 4), total_terms_im}),
+    .carry_in (1'b1),
+    .sum      (total_im)
+  );
 
   always_ff @(posedge stage_clk[6]) begin
     combined_w[0] <= total_re[U_WIDTH+3:4];

@@ -53,7 +53,7 @@ module slicer #(
 
   localparam int T_WIDTH = CS_WIDTH + 4;
   localparam int H_WIDTH = GS_WIDTH + 3;
-  localparam int V_WIDTH = U_WIDTH + 1;
+  localparam int M_WIDTH = (U_WIDTH - 1 > H_WIDTH) ? U_WIDTH - 1 : H_WIDTH;
 
   localparam logic [1:0] TYPE_DATA           = 2'd0;
   localparam logic [1:0] TYPE_PILOT_POSITIVE = 2'd1;
@@ -90,47 +90,6 @@ module slicer #(
              | ({T_WIDTH{magnitude[5]}} & multiples[3])
              | ({T_WIDTH{magnitude[6]}} & multiples[4]);
     select_multiple = U_WIDTH'($signed(selected));
-  endfunction
-
-  // One part of a decision from its thresholds, {sign, magnitude}
-  function automatic logic [7:0] slice_part(input logic [U_WIDTH-1:0] value, input logic [H_WIDTH-1:0] two, input logic [H_WIDTH-1:0] four, input logic [H_WIDTH-1:0] six, input logic [1:0] modulation);
-    logic signed [V_WIDTH-1:0] extended;
-    logic                      negative;
-    logic                      above_two;
-    logic                      above_four;
-    logic                      above_six;
-    logic                      above_minus_two;
-    logic                      above_minus_four;
-    logic                      above_minus_six;
-    logic [6:0]                magnitude;
-    extended         = V_WIDTH'($signed(value));
-    negative         = value[U_WIDTH-1];
-    above_two        = extended >= $signed(V_WIDTH'(two));
-    above_four       = extended >= $signed(V_WIDTH'(four));
-    above_six        = extended >= $signed(V_WIDTH'(six));
-    above_minus_two  = extended >= -$signed(V_WIDTH'(two));
-    above_minus_four = extended >= -$signed(V_WIDTH'(four));
-    above_minus_six  = extended >= -$signed(V_WIDTH'(six));
-    if (modulation == 2'd0) begin
-      magnitude = MAGNITUDE_5;
-    end else if (modulation == 2'd1) begin
-      if (negative ? above_minus_four : ~above_four) begin
-        magnitude = MAGNITUDE_2;
-      end else begin
-        magnitude = MAGNITUDE_6;
-      end
-    end else begin
-      if (negative ? above_minus_two : ~above_two) begin
-        magnitude = MAGNITUDE_1;
-      end else if (negative ? above_minus_four : ~above_four) begin
-        magnitude = MAGNITUDE_3;
-      end else if (negative ? above_minus_six : ~above_six) begin
-        magnitude = MAGNITUDE_5;
-      end else begin
-        magnitude = MAGNITUDE_7;
-      end
-    end
-    slice_part = {negative, magnitude};
   endfunction
 
   // {sign, magnitude} to the level code of the combiner
@@ -218,11 +177,8 @@ module slicer #(
 
   logic               loop_clk;
   logic               slice_load;
-  logic [7:0]         decision_re;
-  logic [7:0]         decision_im;
-  logic               decision_zero;
-  logic [7:0]         fed_re;
-  logic [7:0]         fed_im;
+  logic [3:0]         copy_load;
+  logic [3:0][7:0]    copy_level;
   logic [U_WIDTH-1:0] term_a;
   logic [U_WIDTH-1:0] term_b;
   logic [U_WIDTH-1:0] term_c;
@@ -235,29 +191,48 @@ module slicer #(
   logic [U_WIDTH-1:0] carry_re;
   logic [U_WIDTH-1:0] save_im;
   logic [U_WIDTH-1:0] carry_im;
+  logic [U_WIDTH-1:0] sum_re;
+  logic [U_WIDTH-1:0] sum_im;
   logic [U_WIDTH-1:0] u_re;
   logic [U_WIDTH-1:0] u_im;
   logic               output_flag;
 
-  // Zero is fed back for the carriers that the flag marks
-  assign fed_re = decision_re & {8{~decision_zero}};
-  assign fed_im = decision_im & {8{~decision_zero}};
-
-  // re: -C1s.re x.re + C1s.im x.im, im: -C1s.re x.im - C1s.im x.re
-  assign negate_a = ~fed_re[7];
-  assign negate_b = fed_im[7];
-  assign negate_c = ~fed_im[7];
-  assign negate_d = ~fed_re[7];
-  assign term_a   = select_multiple(multiples_re, fed_re[6:0]) ^ {U_WIDTH{negate_a}};
-  assign term_b   = select_multiple(multiples_im, fed_im[6:0]) ^ {U_WIDTH{negate_b}};
-  assign term_c   = select_multiple(multiples_re, fed_im[6:0]) ^ {U_WIDTH{negate_c}};
-  assign term_d   = select_multiple(multiples_im, fed_re[6:0]) ^ {U_WIDTH{negate_d}};
+  // re: -C1s.re x.re + C1s.im x.im, im: -C1s.re x.im - C1s.im x.re.
+  // Terms a and d take the real level, b and c the imaginary one, each
+  // from its own copy of the decision register.
+  assign negate_a = ~copy_level[0][7];
+  assign negate_b = copy_level[1][7];
+  assign negate_c = ~copy_level[2][7];
+  assign negate_d = ~copy_level[3][7];
+  assign term_a   = select_multiple(multiples_re, copy_level[0][6:0]) ^ {U_WIDTH{negate_a}};
+  assign term_b   = select_multiple(multiples_im, copy_level[1][6:0]) ^ {U_WIDTH{negate_b}};
+  assign term_c   = select_multiple(multiples_re, copy_level[2][6:0]) ^ {U_WIDTH{negate_c}};
+  assign term_d   = select_multiple(multiples_im, copy_level[3][6:0]) ^ {U_WIDTH{negate_d}};
 
   // Carry-save step, the two negation carries fill the free bit and the carry input
   assign save_re  = combined_w[0] ^ term_a ^ term_b;
   assign carry_re = {(combined_w[0][U_WIDTH-2:0] & term_a[U_WIDTH-2:0]) | (combined_w[0][U_WIDTH-2:0] & term_b[U_WIDTH-2:0]) | (term_a[U_WIDTH-2:0] & term_b[U_WIDTH-2:0]), negate_a};
   assign save_im  = combined_w[1] ^ term_c ^ term_d;
   assign carry_im = {(combined_w[1][U_WIDTH-2:0] & term_c[U_WIDTH-2:0]) | (combined_w[1][U_WIDTH-2:0] & term_d[U_WIDTH-2:0]) | (term_c[U_WIDTH-2:0] & term_d[U_WIDTH-2:0]), negate_c};
+
+  // Final adds
+  prefix_adder #(
+    .WIDTH (U_WIDTH)
+  ) u_real_adder (
+    .a        (save_re),
+    .b        (carry_re),
+    .carry_in (negate_b),
+    .sum      (sum_re)
+  );
+
+  prefix_adder #(
+    .WIDTH (U_WIDTH)
+  ) u_imaginary_adder (
+    .a        (save_im),
+    .b        (carry_im),
+    .carry_in (negate_d),
+    .sum      (sum_im)
+  );
 
   clock_gate u_loop_gate (
     .clk       (clk),
@@ -267,8 +242,8 @@ module slicer #(
   );
 
   always_ff @(posedge loop_clk) begin
-    u_re         <= save_re + carry_re + U_WIDTH'(negate_b);
-    u_im         <= save_im + carry_im + U_WIDTH'(negate_d);
+    u_re         <= sum_re;
+    u_im         <= sum_im;
     output_flag  <= ahead_output;
     result_gs    <= ahead_gs;
     result_csw   <= ahead_csw;
@@ -297,11 +272,75 @@ module slicer #(
   logic [7:0]  sliced_im;
   logic [7:0]  next_re;
   logic [7:0]  next_im;
+  logic [7:0]  decision_re;
+  logic [7:0]  decision_im;
+  logic        decision_zero;
   logic [11:0] decision_index;
   logic [1:0]  decision_type;
 
-  assign sliced_re = slice_part(u_re, threshold_two, threshold_four, threshold_six, ahead_modulation);
-  assign sliced_im = slice_part(u_im, threshold_two, threshold_four, threshold_six, ahead_modulation);
+  // Each part is sliced by its one's complement magnitude m, which is
+  // |u| for u >= 0 and |u| - 1 below. m >= T then stands for u >= T
+  // above zero and for u < -T below it, so that a value on a threshold
+  // falls to the level above on both sides.
+  for (genvar p = 0; p < 2; p++) begin : g_part
+    logic [U_WIDTH-1:0] value;
+    logic               negative;
+    logic [M_WIDTH-1:0] magnitude;
+    logic               beyond_two;
+    logic               beyond_four;
+    logic               beyond_six;
+    logic [6:0]         level;
+
+    assign value     = (p == 0) ? u_re : u_im;
+    assign negative  = value[U_WIDTH-1];
+    assign magnitude = M_WIDTH'(value[U_WIDTH-2:0] ^ {(U_WIDTH-1){negative}});
+
+    prefix_compare #(
+      .WIDTH (M_WIDTH)
+    ) u_two (
+      .a        (magnitude),
+      .b        (M_WIDTH'(threshold_two)),
+      .at_least (beyond_two)
+    );
+
+    prefix_compare #(
+      .WIDTH (M_WIDTH)
+    ) u_four (
+      .a        (magnitude),
+      .b        (M_WIDTH'(threshold_four)),
+      .at_least (beyond_four)
+    );
+
+    prefix_compare #(
+      .WIDTH (M_WIDTH)
+    ) u_six (
+      .a        (magnitude),
+      .b        (M_WIDTH'(threshold_six)),
+      .at_least (beyond_six)
+    );
+
+    always_comb begin
+      if (ahead_modulation == 2'd0) begin
+        level = MAGNITUDE_5;
+      end else if (ahead_modulation == 2'd1) begin
+        level = beyond_four ? MAGNITUDE_6 : MAGNITUDE_2;
+      end else if (!beyond_two) begin
+        level = MAGNITUDE_1;
+      end else if (!beyond_four) begin
+        level = MAGNITUDE_3;
+      end else if (!beyond_six) begin
+        level = MAGNITUDE_5;
+      end else begin
+        level = MAGNITUDE_7;
+      end
+    end
+
+    if (p == 0) begin : g_real
+      assign sliced_re = {negative, level};
+    end else begin : g_imaginary
+      assign sliced_im = {negative, level};
+    end
+  end
 
   always_comb begin
     case (ahead_type)
@@ -340,6 +379,30 @@ module slicer #(
     end
   end
 
+  // The loop takes its own copies of the decision, one for each term of
+  // cycle A and already zeroed for the carriers that the flag marks, so
+  // that neither a gate nor a buffer tree lies ahead of the multiples.
+  // Each copy loads on its own flag, whose feedback term is idle while
+  // carriers are two cycles apart, so that synthesis keeps the copies
+  // apart.
+  for (genvar c = 0; c < 4; c++) begin : g_copy
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        copy_load[c] <= 1'b0;
+      end else begin
+        copy_load[c] <= combined_valid & ~copy_load[c];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        copy_level[c] <= '0;
+      end else if (copy_load[c]) begin
+        copy_level[c] <= ((c == 0 || c == 3) ? next_re : next_im) & {8{~ahead_zero}};
+      end
+    end
+  end
+
   // ----------------------------------------------------------------
   // Fed-back decision to the combiner
   // ----------------------------------------------------------------
@@ -352,6 +415,12 @@ module slicer #(
     end
   end
 
+  // Zero is fed back for the carriers that the flag marks
+  logic [7:0] fed_re;
+  logic [7:0] fed_im;
+
+  assign fed_re         = decision_re & {8{~decision_zero}};
+  assign fed_im         = decision_im & {8{~decision_zero}};
   assign feedback_level = {level_code(fed_im), level_code(fed_re)};
   assign feedback_index = decision_index[2:0];
 

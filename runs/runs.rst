@@ -1,0 +1,27 @@
+.. ----------------------------------------------------------------
+.. runs.rst  Table of the implementation runs
+.. ----------------------------------------------------------------
+
+==========
+Runs
+==========
+
+The table lists every run that decided something, with its record. Timing is at
+the slow corner in ``func`` with 5% OCV and the specification's uncertainty.
+Before the clock tree it uses ideal clocks and placement parasitics, and the
+SRAM clock pins carry the planned 1.0 ns lead of their branch. Area is the
+standard-cell area after placement. A dash marks a figure that the stage does
+not reach.
+
+=====  =========  ==========================  ===========  ============  ==========  ==========  =========  ===========  ==============
+Run    Commit     Stage reached               WNS (ns)     TNS (ns)      Hold (ns)   Overflow    DRC        Area (um2)   Record
+=====  =========  ==========================  ===========  ============  ==========  ==========  =========  ===========  ==============
+R01    c485528    synthesis, Q = 1, 2, 3      -            -             -           -           -          -            r01-trial-synthesis
+R02    c485528    detailed placement, Q = 2   -2.234       -2,683        -           -           -          -            r02-first-placement
+R03    c485528    detailed placement, Q = 1   -0.759       -83.8         -0.178      -           -          763,180      r03-placement-q1
+R04    088ff14    detailed placement, Q = 1   +0.119       0.0           +0.091      -           -          752,423      r04-pipelined-rtl
+=====  =========  ==========================  ===========  ============  ==========  ==========  =========  ===========  ==============
+
+R02 ran on a Q = 2 netlist of the RTL before Q was set in the top, and R03 on
+the Q = 1 netlist of the same commit. The hold figure before the tree is for
+information only, since the SRAM lead and hold repair come with the tree.

@@ -8,32 +8,54 @@ side by maximum ratio, slices per hierarchical layer and runs two
 decision-feedback passes. Thirteen 512 x 64 SRAMs hold two ping-pong symbol
 buffers and the decisions. Q is 1, chosen at the first synthesis.
 
-The design is **not signed off**. The RTL, reference model, testbench and the
-flow through placement exist; clock tree, routing and the full sign-off run are
-open (see below).
+The design is **not signed off**. The specification, reference model, RTL,
+testbench, constraints and the flow through detailed placement are in place and
+pass CI. Clock tree, routing, GDS and the full sign-off run are open.
 
-![placed layout](runs/layout.png)
+![placed layout, cells in blue and SRAMs in gold](runs/layout.png)
 
 ## Targets and results
 
-The table gives each target of the specification against the measured figure
-and the run that produced it.
+The table gives each target against the measured figure. Every figure comes
+from commit 088ff14, run R04 (`make ci` in a clean clone), unless the source
+column says otherwise. Placement timing is at the slow corner (1.08 V, 125 C)
+in `func`, with 5% OCV, 0.25 ns setup uncertainty, ideal clocks and placement
+parasitics.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clock `clk` | 8.203 ns | (pending) | |
-| setup WNS, slow corner, func, placed | >= -0.41 ns (5% of period) at placement | (pending) | |
-| latency, last bin to last soft symbol | <= 18,000 cycles | (pending) | |
-| carrier cycles in pass 3 | <= 2.0 | (pending) | |
-| utilization | 46% | (pending) | |
-| logic cells after synthesis | about 32,000 | (pending) | |
+| core clock | 8.203 ns | 8.203 ns constrained | `constraints/func.sdc` |
+| setup WNS after placement | within 5% of the period (-0.41 ns) | +0.119 ns with the SRAM clock's planned 1.0 ns lead; -0.320 ns without it (SRAM read paths only) | R04 |
+| decision-loop slack reserve | 0.5 ns | 1.644 ns (loop cycle A) | R04 |
+| latency, last bin to last soft symbol | at most 18,000 cycles | 16,891 cycles | bench run `workload` |
+| cycles a carrier in pass 3 | at most 2.0 | 2.0 | bench run `workload` |
+| utilization | 46% as routed | 44.06% placed (routed figure open) | R04 |
+| logic cells after synthesis | about 32,000 | 35,326 at Q = 1 | R04 |
+| outline | 3:2 | 3,060 x 2,040 um (fixed at RTL freeze, open) | R04 |
+| scan chains | 8, seven on `clk` balanced, one on `hclk` | 7 x 789 on `clk`, 79 on `hclk` | R04 |
+| static IR drop | 3% per rail | not run | |
+| setup and hold at every corner, routed | no violation | not run | |
+| DRC and LVS | no violation | not run | |
 
 ## Closed and open
 
-Closed: specification, interface description, plan review table, reference
-model and its cases, RTL of every unit.
+Closed: specification, interface description, plan review table (fourteen
+rows), bit-exact reference model with its cases, the RTL of every unit at
+Q = 1, the self-checking testbench (eleven runs; in R04 the sign-off command measured 100% of lines,
+99.66% of branches, 30 of 30 mutants over all modules and 17 of 20 in control
+logic), the constraints of both modes, and the flow through detailed
+placement with the early sign-off checks passing.
 
-Open: see `signoff/pending` and the run records in `runs/`.
+Open:
+
+* clock tree with the early SRAM branch, routing, GDS and the first full
+  `signoff run`, after which the outline and pin order are frozen;
+* three mutants survive (`tb` has no test that reaches them yet): a restart
+  term of the bin writer's last-bin rule, the SRAM wrapper's read-capture
+  enable, and a bank enable of the symbol buffer;
+* the scan shift simulation through every chain;
+* the two functional changes (erasure-gated feedback and output rounding),
+  which follow the routed base design.
 
 ## Layout of the repository
 
@@ -60,6 +82,10 @@ Icarus Verilog, Python 3, the IHP SG13G2 PDK under `$PDK_ROOT`, and the
 
     make ci
 
-It runs `signoff run signoff/ici_canceller.toml --only lock,design,bench`, the
-model's self-checks, the flow through global placement, `signoff run --early` on
-the placed database, the floorplan check and the four-state check.
+It runs `signoff run signoff/ici_canceller.toml --only
+lock,design,bench,coverage,mutants`, the model's self-checks, the four-state
+check of the control outputs and its bad input, the flow through detailed
+placement (which stops on an unconstrained endpoint, an unmatched constraint,
+an illegal macro or an unconnected supply), `signoff run --early` on the placed
+database, and the floorplan check with its bad input. It takes about
+20 minutes on eight threads.

@@ -93,8 +93,8 @@ module coefficient_generator #(
   );
 
   for (genvar u = 0; u < Q; u++) begin : g_unit
-    logic               second_slope;
-    logic               second_tap;
+    logic               select_re;
+    logic               select_im;
     logic signed [8:0]  slope_re;
     logic signed [8:0]  slope_im;
     logic signed [9:0]  tap_re;
@@ -105,38 +105,6 @@ module coefficient_generator #(
     logic signed [18:0] product_ri;
     logic signed [18:0] product_ir;
     logic               product_outside;
-
-    // Each operand group has its own select next to its multiplexers.
-    // The feedback term, idle while carriers are two cycles apart, keeps
-    // synthesis from merging the copies into one net with a buffer tree.
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        second_slope <= 1'b0;
-        second_tap   <= 1'b0;
-      end else begin
-        second_slope <= slope_valid & ~second_slope;
-        second_tap   <= slope_valid & ~second_tap;
-      end
-    end
-
-    assign slope_re = second_slope ? held_slope[8:0] : slope[8:0];
-    assign slope_im = second_slope ? held_slope[17:9] : slope[17:9];
-    assign tap_re   = second_tap ? kernel[u+Q][9:0] : kernel[u][9:0];
-    assign tap_im   = second_tap ? kernel[u+Q][19:10] : kernel[u][19:10];
-
-    // Band-edge mask, tap m = u - Q first and u + 1 second
-    assign outside = second_slope ? (held_absent | (held_index > 12'(LAST_CARRIER - 1 - u)))
-                                  : (slope_absent | (slope_index < 12'(Q - u)));
-
-    always_ff @(posedge product_clk) begin
-      product_rr      <= slope_re * tap_re;
-      product_ii      <= slope_im * tap_im;
-      product_ri      <= slope_re * tap_im;
-      product_ir      <= slope_im * tap_re;
-      product_outside <= outside;
-    end
-
-    // Complex sum in the next cycle
     // The low bits fall away in the floor shift
     /* verilator lint_off UNUSEDSIGNAL */
     logic [19:0]        sum_re;
@@ -147,9 +115,44 @@ module coefficient_generator #(
     logic signed [9:0]  saturated_re;
     logic signed [9:0]  saturated_im;
 
-    assign sum_re = 20'(product_rr) - 20'(product_ii);
-    assign sum_im = 20'(product_ri) + 20'(product_ir);
+    // The tap for the next cycle is registered ahead: tap m = u - Q while
+    // no carrier enters, tap m = u + 1 for the cycle after its entry.
+    always_ff @(posedge clk) begin
+      tap_re <= slope_valid ? kernel[u+Q][9:0] : kernel[u][9:0];
+      tap_im <= slope_valid ? kernel[u+Q][19:10] : kernel[u][19:10];
+    end
 
+    // Each slope part has its own select next to its multiplexers. The
+    // feedback term, idle while carriers are two cycles apart, keeps
+    // synthesis from merging the copies into one net with a buffer tree.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        select_re <= 1'b0;
+        select_im <= 1'b0;
+      end else begin
+        select_re <= slope_valid & ~select_re;
+        select_im <= slope_valid & ~select_im;
+      end
+    end
+
+    assign slope_re = select_re ? held_slope[8:0] : slope[8:0];
+    assign slope_im = select_im ? held_slope[17:9] : slope[17:9];
+
+    // Band-edge mask, tap m = u - Q first and u + 1 second
+    assign outside = held_valid ? (held_absent | (held_index > 12'(LAST_CARRIER - 1 - u)))
+                                : (slope_absent | (slope_index < 12'(Q - u)));
+
+    always_ff @(posedge product_clk) begin
+      product_rr      <= slope_re * tap_re;
+      product_ii      <= slope_im * tap_im;
+      product_ri      <= slope_re * tap_im;
+      product_ir      <= slope_im * tap_re;
+      product_outside <= outside;
+    end
+
+    // Complex sums in the next cycle
+    assign sum_re    = 20'(product_rr) - 20'(product_ii);
+    assign sum_im    = 20'(product_ri) + 20'(product_ir);
     assign scaled_re = sum_re[19:8];
     assign scaled_im = sum_im[19:8];
 

@@ -200,11 +200,11 @@ module combiner #(
   localparam int C2_UNITS   = 2*Q - 1;
   localparam int GAIN_UNITS = Q + 1;
 
-  logic [2*C1_UNITS-1:0][C_WIDTH-1:0] c1_first;
-  logic [2*C1_UNITS-1:0][C_WIDTH-1:0] c1_second;
-  logic [2*C2_UNITS-1:0][C_WIDTH-1:0] c2_first;
-  logic [2*C2_UNITS-1:0][C_WIDTH-1:0] c2_second;
-  logic [4*Q+1:0][G_WIDTH-1:0]        squares;
+  logic signed [19:0] c1_first  [2*C1_UNITS];
+  logic signed [19:0] c1_second [2*C1_UNITS];
+  logic signed [19:0] c2_first  [2*C2_UNITS];
+  logic signed [19:0] c2_second [2*C2_UNITS];
+  logic        [18:0] squares   [4*Q+2];
 
   // conj(a) * b: a.re b.re and a.im b.im first, a.re b.im and a.im b.re
   // second. Each product is kept alone and the sums follow in cycle 2.
@@ -212,7 +212,8 @@ module combiner #(
     localparam int DISTANCE = (u < C1_UNITS) ? 1 : 2;
     localparam int TAP      = (u < C1_UNITS) ? u : u - C1_UNITS;
 
-    logic               second;
+    logic               select_one;
+    logic               select_two;
     logic signed [9:0]  own_re;
     logic signed [9:0]  own_im;
     logic signed [9:0]  lower_re;
@@ -226,14 +227,16 @@ module combiner #(
     logic signed [19:0] second_one;
     logic signed [19:0] second_two;
 
-    // Each unit keeps its own select next to its multipliers. The
-    // feedback term, idle while carriers are two cycles apart, keeps
-    // synthesis from merging the copies into one net with a buffer tree.
+    // Each multiplier has its own select next to it. The feedback term,
+    // idle while carriers are two cycles apart, keeps synthesis from
+    // merging the copies into one net with a buffer tree.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        second <= 1'b0;
+        select_one <= 1'b0;
+        select_two <= 1'b0;
       end else begin
-        second <= stage_valid[0] & ~second;
+        select_one <= stage_valid[0] & ~select_one;
+        select_two <= stage_valid[0] & ~select_two;
       end
     end
 
@@ -242,8 +245,8 @@ module combiner #(
     assign lower_re = window_coefficients[CENTER-DISTANCE][TAP+DISTANCE][9:0];
     assign lower_im = window_coefficients[CENTER-DISTANCE][TAP+DISTANCE][19:10];
 
-    assign operand_one = second ? lower_im : lower_re;
-    assign operand_two = second ? lower_re : lower_im;
+    assign operand_one = select_one ? lower_im : lower_re;
+    assign operand_two = select_two ? lower_re : lower_im;
     assign product_one = own_re * operand_one;
     assign product_two = own_im * operand_two;
 
@@ -257,17 +260,16 @@ module combiner #(
       second_two <= product_two;
     end
 
-    // re adds both products, im subtracts the second
     if (u < C1_UNITS) begin : g_c1
-      assign c1_first[2*TAP]    = C_WIDTH'(first_one);
-      assign c1_first[2*TAP+1]  = C_WIDTH'(first_two);
-      assign c1_second[2*TAP]   = C_WIDTH'(second_one);
-      assign c1_second[2*TAP+1] = ~C_WIDTH'(second_two);
+      assign c1_first[2*TAP]    = first_one;
+      assign c1_first[2*TAP+1]  = first_two;
+      assign c1_second[2*TAP]   = second_one;
+      assign c1_second[2*TAP+1] = second_two;
     end else begin : g_c2
-      assign c2_first[2*TAP]    = C_WIDTH'(first_one);
-      assign c2_first[2*TAP+1]  = C_WIDTH'(first_two);
-      assign c2_second[2*TAP]   = C_WIDTH'(second_one);
-      assign c2_second[2*TAP+1] = ~C_WIDTH'(second_two);
+      assign c2_first[2*TAP]    = first_one;
+      assign c2_first[2*TAP+1]  = first_two;
+      assign c2_second[2*TAP]   = second_one;
+      assign c2_second[2*TAP+1] = second_two;
     end
   end
 
@@ -275,7 +277,8 @@ module combiner #(
   for (genvar g = 0; g < GAIN_UNITS; g++) begin : g_gain_unit
     localparam int SECOND_TAP = (g < Q) ? 2*g + 1 : 2*g;
 
-    logic               second;
+    logic               select_re;
+    logic               select_im;
     logic signed [9:0]  part_re;
     logic signed [9:0]  part_im;
     logic        [18:0] square_re;
@@ -283,17 +286,19 @@ module combiner #(
     logic        [18:0] first_re;
     logic        [18:0] first_im;
 
-    // Own select, as in the coupling units
+    // Own selects, as in the coupling units
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        second <= 1'b0;
+        select_re <= 1'b0;
+        select_im <= 1'b0;
       end else begin
-        second <= stage_valid[0] & ~second;
+        select_re <= stage_valid[0] & ~select_re;
+        select_im <= stage_valid[0] & ~select_im;
       end
     end
 
-    assign part_re   = second ? window_coefficients[CENTER][SECOND_TAP][9:0] : window_coefficients[CENTER][2*g][9:0];
-    assign part_im   = second ? window_coefficients[CENTER][SECOND_TAP][19:10] : window_coefficients[CENTER][2*g][19:10];
+    assign part_re   = select_re ? window_coefficients[CENTER][SECOND_TAP][9:0] : window_coefficients[CENTER][2*g][9:0];
+    assign part_im   = select_im ? window_coefficients[CENTER][SECOND_TAP][19:10] : window_coefficients[CENTER][2*g][19:10];
     assign square_re = 19'(part_re * part_re);
     assign square_im = 19'(part_im * part_im);
 
@@ -302,8 +307,8 @@ module combiner #(
       first_im <= square_im;
     end
 
-    assign squares[4*g]   = G_WIDTH'(first_re);
-    assign squares[4*g+1] = G_WIDTH'(first_im);
+    assign squares[4*g]   = first_re;
+    assign squares[4*g+1] = first_im;
 
     if (g < Q) begin : g_second
       logic [18:0] second_re;
@@ -314,8 +319,8 @@ module combiner #(
         second_im <= square_im;
       end
 
-      assign squares[4*g+2] = G_WIDTH'(second_re);
-      assign squares[4*g+3] = G_WIDTH'(second_im);
+      assign squares[4*g+2] = second_re;
+      assign squares[4*g+3] = second_im;
     end
   end
 
@@ -334,51 +339,25 @@ module combiner #(
   logic signed [CS_WIDTH-1:0] c2s_im;
   logic        [GS_WIDTH-1:0] gain_scaled;
 
-  // The subtracted products were inverted, their ones are added here
-  carry_save_sum #(
-    .COUNT (2*C1_UNITS),
-    .WIDTH (C_WIDTH)
-  ) u_c1_re (
-    .operands (c1_first),
-    .carry_in (1'b0),
-    .sum      (c1_re)
-  );
-
-  carry_save_sum #(
-    .COUNT (2*C1_UNITS + 1),
-    .WIDTH (C_WIDTH)
-  ) u_c1_im (
-    .operands ({C_WIDTH'(C1_UNITS - 1), c1_second}),
-    .carry_in (1'b1),
-    .sum      (c1_im)
-  );
-
-  carry_save_sum #(
-    .COUNT (2*C2_UNITS),
-    .WIDTH (C_WIDTH)
-  ) u_c2_re (
-    .operands (c2_first),
-    .carry_in (1'b0),
-    .sum      (c2_re)
-  );
-
-  carry_save_sum #(
-    .COUNT (2*C2_UNITS + 1),
-    .WIDTH (C_WIDTH)
-  ) u_c2_im (
-    .operands ({C_WIDTH'(C2_UNITS - 1), c2_second}),
-    .carry_in (1'b1),
-    .sum      (c2_im)
-  );
-
-  carry_save_sum #(
-    .COUNT (4*Q + 2),
-    .WIDTH (G_WIDTH)
-  ) u_gain (
-    .operands (squares),
-    .carry_in (1'b0),
-    .sum      (gain)
-  );
+  // re adds both products of a unit, im subtracts the second
+  always_comb begin
+    c1_re = '0;
+    c1_im = '0;
+    for (int i = 0; i < C1_UNITS; i++) begin
+      c1_re = c1_re + C_WIDTH'(c1_first[2*i]) + C_WIDTH'(c1_first[2*i+1]);
+      c1_im = c1_im + C_WIDTH'(c1_second[2*i]) - C_WIDTH'(c1_second[2*i+1]);
+    end
+    c2_re = '0;
+    c2_im = '0;
+    for (int i = 0; i < C2_UNITS; i++) begin
+      c2_re = c2_re + C_WIDTH'(c2_first[2*i]) + C_WIDTH'(c2_first[2*i+1]);
+      c2_im = c2_im + C_WIDTH'(c2_second[2*i]) - C_WIDTH'(c2_second[2*i+1]);
+    end
+    gain = '0;
+    for (int i = 0; i < 4*Q + 2; i++) begin
+      gain = gain + G_WIDTH'(squares[i]);
+    end
+  end
 
   always_ff @(posedge stage_clk[2]) begin
     c1s_re      <= c1_re[C_WIDTH-1:4];
@@ -467,11 +446,11 @@ module combiner #(
   // Products with the bins that hold no decision of this pass
   // ----------------------------------------------------------------
 
-  logic                                    swap_early_clk;
-  logic [Z_WIDTH-1:0]                      early_re;
-  logic [Z_WIDTH-1:0]                      early_im;
-  logic [2*(TAPS-LATE)-1:0][Z_WIDTH-1:0]   early_first;
-  logic [2*(TAPS-LATE)-1:0][Z_WIDTH-1:0]   early_second;
+  logic                      swap_early_clk;
+  logic signed [Z_WIDTH-1:0] early_re;
+  logic signed [Z_WIDTH-1:0] early_im;
+  logic signed [P_WIDTH-1:0] early_first  [2*(TAPS-LATE)];
+  logic signed [P_WIDTH-1:0] early_second [2*(TAPS-LATE)];
 
   clock_gate u_swap_early_gate (
     .clk       (clk),
@@ -520,34 +499,24 @@ module combiner #(
       second_b <= product_b;
     end
 
-    assign early_first[2*(b-LATE)]    = Z_WIDTH'(first_a);
-    assign early_first[2*(b-LATE)+1]  = Z_WIDTH'(first_b);
-    assign early_second[2*(b-LATE)]   = Z_WIDTH'(second_a);
-    assign early_second[2*(b-LATE)+1] = ~Z_WIDTH'(second_b);
+    assign early_first[2*(b-LATE)]    = first_a;
+    assign early_first[2*(b-LATE)+1]  = first_b;
+    assign early_second[2*(b-LATE)]   = second_a;
+    assign early_second[2*(b-LATE)+1] = second_b;
   end
 
   // Partial Z, cycle 4
-  logic [Z_WIDTH-1:0] early_sum_re;
-  logic [Z_WIDTH-1:0] early_sum_im;
+  logic signed [Z_WIDTH-1:0] early_sum_re;
+  logic signed [Z_WIDTH-1:0] early_sum_im;
 
-  carry_save_sum #(
-    .COUNT (2*(TAPS-LATE)),
-    .WIDTH (Z_WIDTH)
-  ) u_early_re (
-    .operands (early_first),
-    .carry_in (1'b0),
-    .sum      (early_sum_re)
-  );
-
-  // The subtracted products were inverted, their ones are added here
-  carry_save_sum #(
-    .COUNT (2*(TAPS-LATE) + 1),
-    .WIDTH (Z_WIDTH)
-  ) u_early_im (
-    .operands ({Z_WIDTH'(TAPS-LATE-1), early_second}),
-    .carry_in (1'b1),
-    .sum      (early_sum_im)
-  );
+  always_comb begin
+    early_sum_re = '0;
+    early_sum_im = '0;
+    for (int i = 0; i < TAPS - LATE; i++) begin
+      early_sum_re = early_sum_re + Z_WIDTH'(early_first[2*i]) + Z_WIDTH'(early_first[2*i+1]);
+      early_sum_im = early_sum_im + Z_WIDTH'(early_second[2*i]) - Z_WIDTH'(early_second[2*i+1]);
+    end
+  end
 
   always_ff @(posedge stage_clk[4]) begin
     early_re <= early_sum_re;
@@ -558,8 +527,8 @@ module combiner #(
   // Bins that hold decisions of this pass
   // ----------------------------------------------------------------
 
-  logic [2*LATE:0][S_WIDTH-1:0] total_terms_re;
-  logic [2*LATE:0][S_WIDTH-1:0] total_terms_im;
+  logic signed [S_WIDTH-1:0] late_re;
+  logic signed [S_WIDTH-1:0] late_im;
 
   if (LATE > 0) begin : g_late
     logic                      recent_clk;
@@ -673,72 +642,59 @@ module combiner #(
         late_second_a[b] <= product_a;
         late_second_b[b] <= product_b;
       end
-
-      assign total_terms_re[2*b]   = S_WIDTH'(late_first_a[b]);
-      assign total_terms_re[2*b+1] = S_WIDTH'(late_first_b[b]);
-      assign total_terms_im[2*b]   = S_WIDTH'(late_second_a[b]);
-      assign total_terms_im[2*b+1] = ~S_WIDTH'(late_second_b[b]);
     end
+
+    always_comb begin
+      late_re = '0;
+      late_im = '0;
+      for (int b = 0; b < LATE; b++) begin
+        late_re = late_re + S_WIDTH'(late_first_a[b]) + S_WIDTH'(late_first_b[b]);
+        late_im = late_im + S_WIDTH'(late_second_a[b]) - S_WIDTH'(late_second_b[b]);
+      end
+    end
+  end else begin : g_no_late
+    assign late_re = '0;
+    assign late_im = '0;
   end
 
   // ----------------------------------------------------------------
   // Second-newest decision, cycle 5
   // ----------------------------------------------------------------
 
-  logic [2:0]                second_index;
-  logic [7:0]                second_newest;
-  logic [T_WIDTH-1:0]        magnitude_re_re;
-  logic [T_WIDTH-1:0]        magnitude_im_im;
-  logic [T_WIDTH-1:0]        magnitude_re_im;
-  logic [T_WIDTH-1:0]        magnitude_im_re;
-  logic                      sign_re;
-  logic                      sign_im;
-  logic [M_WIDTH-1:0]        carry_word_re;
-  logic [M_WIDTH-1:0]        carry_word_im;
-  logic [M_WIDTH-1:0]        coupled_sum_re;
-  logic [M_WIDTH-1:0]        coupled_sum_im;
-  logic signed [M_WIDTH-1:0] coupled_re;
-  logic signed [M_WIDTH-1:0] coupled_im;
+  logic [2:0]              second_index;
+  logic [7:0]              second_newest;
+  logic                    sign_re;
+  logic                    sign_im;
+  logic [T_WIDTH-1:0]      magnitude_re_re;
+  logic [T_WIDTH-1:0]      magnitude_im_im;
+  logic [T_WIDTH-1:0]      magnitude_re_im;
+  logic [T_WIDTH-1:0]      magnitude_im_re;
+  logic [1:0][M_WIDTH-1:0] coupled_rows_re;
+  logic [1:0][M_WIDTH-1:0] coupled_rows_im;
+  logic [1:0]              coupled_ones_re;
+  logic [1:0]              coupled_ones_im;
 
   assign second_index  = 3'(late_index - 12'd2);
   assign second_newest = (second_index == feedback_index) ? feedback_level : decision_file[second_index];
 
-  // C2s * x(k-2). A negated product is taken as its inverse plus one.
-  // re: C2s.re x.re - C2s.im x.im, im: C2s.re x.im + C2s.im x.re
+  // -C2s * x(k-2), kept as two rows and the count of their missing ones,
+  // so that no carry-propagate add lies in this cycle. A product p of
+  // sign s is taken as (|p| ^ s) + s.
+  // re: -C2s.re x.re + C2s.im x.im, im: -C2s.re x.im - C2s.im x.re
   assign sign_re         = second_newest[3];
   assign sign_im         = second_newest[7];
   assign magnitude_re_re = coupling_magnitude(c2s_multiples_re, second_newest[2:0]);
   assign magnitude_im_im = coupling_magnitude(c2s_multiples_im, second_newest[6:4]);
   assign magnitude_re_im = coupling_magnitude(c2s_multiples_re, second_newest[6:4]);
   assign magnitude_im_re = coupling_magnitude(c2s_multiples_im, second_newest[2:0]);
-  assign carry_word_re   = {{(M_WIDTH-1){1'b0}}, ~sign_im};
-  assign carry_word_im   = {{(M_WIDTH-1){1'b0}}, sign_re};
-
-  carry_save_sum #(
-    .COUNT (3),
-    .WIDTH (M_WIDTH)
-  ) u_coupled_re (
-    .operands ({carry_word_re,
-                M_WIDTH'($signed(magnitude_im_im)) ^ {M_WIDTH{~sign_im}},
-                M_WIDTH'($signed(magnitude_re_re)) ^ {M_WIDTH{sign_re}}}),
-    .carry_in (sign_re),
-    .sum      (coupled_sum_re)
-  );
-
-  carry_save_sum #(
-    .COUNT (3),
-    .WIDTH (M_WIDTH)
-  ) u_coupled_im (
-    .operands ({carry_word_im,
-                M_WIDTH'($signed(magnitude_im_re)) ^ {M_WIDTH{sign_re}},
-                M_WIDTH'($signed(magnitude_re_im)) ^ {M_WIDTH{sign_im}}}),
-    .carry_in (sign_im),
-    .sum      (coupled_sum_im)
-  );
 
   always_ff @(posedge stage_clk[5]) begin
-    coupled_re <= coupled_sum_re;
-    coupled_im <= coupled_sum_im;
+    coupled_rows_re[0] <= M_WIDTH'($signed(magnitude_re_re)) ^ {M_WIDTH{~sign_re}};
+    coupled_rows_re[1] <= M_WIDTH'($signed(magnitude_im_im)) ^ {M_WIDTH{sign_im}};
+    coupled_rows_im[0] <= M_WIDTH'($signed(magnitude_re_im)) ^ {M_WIDTH{~sign_im}};
+    coupled_rows_im[1] <= M_WIDTH'($signed(magnitude_im_re)) ^ {M_WIDTH{~sign_re}};
+    coupled_ones_re    <= {~sign_re & sign_im, ~sign_re ^ sign_im};
+    coupled_ones_im    <= {~sign_im & ~sign_re, ~sign_im ^ ~sign_re};
   end
 
   // ----------------------------------------------------------------
@@ -751,27 +707,14 @@ module combiner #(
   logic [S_WIDTH-1:0] total_im;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign total_terms_re[2*LATE] = S_WIDTH'($signed(early_re));
-  assign total_terms_im[2*LATE] = S_WIDTH'($signed(early_im));
-
-  // The subtracted terms were inverted, their ones are added here
-  carry_save_sum #(
-    .COUNT (2*LATE + 2),
-    .WIDTH (S_WIDTH)
-  ) u_total_re (
-    .operands ({~(S_WIDTH'(coupled_re) <<< 4), total_terms_re}),
-    .carry_in (1'b1),
-    .sum      (total_re)
-  );
-
-  carry_save_sum #(
-    .COUNT (2*LATE + 3),
-    .WIDTH (S_WIDTH)
-  ) u_total_im (
-    .operands ({S_WIDTH'(LATE), ~(S_WIDTH'(coupled_im) <<< 4), total_terms_im}),
-    .carry_in (1'b1),
-    .sum      (total_im)
-  );
+  always_comb begin
+    total_re = S_WIDTH'(early_re) + late_re
+             + (S_WIDTH'($signed(coupled_rows_re[0])) <<< 4) + (S_WIDTH'($signed(coupled_rows_re[1])) <<< 4)
+             + S_WIDTH'({coupled_ones_re, 4'd0});
+    total_im = S_WIDTH'(early_im) + late_im
+             + (S_WIDTH'($signed(coupled_rows_im[0])) <<< 4) + (S_WIDTH'($signed(coupled_rows_im[1])) <<< 4)
+             + S_WIDTH'({coupled_ones_im, 4'd0});
+  end
 
   always_ff @(posedge stage_clk[6]) begin
     combined_w[0] <= total_re[U_WIDTH+3:4];

@@ -132,13 +132,32 @@ module output_formatter #(
       logic [GS_WIDTH:0] high_step;
       logic [GS_WIDTH:0] low_step;
 
-      assign previous  = state[s-1];
-      assign high_step = divide_step(previous.remainder, (HIGH >= 7) ? previous.low_bits[(HIGH >= 7) ? HIGH-7 : 0] : 1'b0, previous.divisor);
+      assign previous = state[s-1];
 
+      // The first quotient bit of a stage comes from a carry tree, so
+      // that it selects the remainder early and the second step follows
+      // the first one's ripple instead of waiting for its last carry.
       if (s < STAGES - 1) begin : g_two
-        assign low_step = divide_step(high_step[GS_WIDTH-1:0], (LOW >= 7) ? previous.low_bits[(LOW >= 7) ? LOW-7 : 0] : 1'b0, previous.divisor);
+        logic [GS_WIDTH:0]   high_trial;
+        logic [GS_WIDTH-1:0] high_difference;
+        logic                high_bit;
+
+        assign high_trial      = {previous.remainder, (HIGH >= 7) ? previous.low_bits[(HIGH >= 7) ? HIGH-7 : 0] : 1'b0};
+        assign high_difference = GS_WIDTH'(high_trial - {1'b0, previous.divisor});
+
+        prefix_compare #(
+          .WIDTH (GS_WIDTH + 1)
+        ) u_high (
+          .a        (high_trial),
+          .b        ({1'b0, previous.divisor}),
+          .at_least (high_bit)
+        );
+
+        assign high_step = {high_bit, high_bit ? high_difference : high_trial[GS_WIDTH-1:0]};
+        assign low_step  = divide_step(high_step[GS_WIDTH-1:0], (LOW >= 7) ? previous.low_bits[(LOW >= 7) ? LOW-7 : 0] : 1'b0, previous.divisor);
       end else begin : g_one
-        assign low_step = high_step;
+        assign high_step = divide_step(previous.remainder, 1'b0, previous.divisor);
+        assign low_step  = high_step;
       end
 
       always_comb begin

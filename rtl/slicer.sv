@@ -381,7 +381,7 @@ module slicer #(
 
   // The loop takes its own copies of the decision, one for each term of
   // cycle A and already zeroed for the carriers that the flag marks, so
-  // that neither a gate nor a buffer tree lies ahead of the multiples.
+  // that no gate and a quarter of the fanout lie ahead of the multiples.
   // Each copy loads on its own flag, whose feedback term is idle while
   // carriers are two cycles apart, so that synthesis keeps the copies
   // apart.

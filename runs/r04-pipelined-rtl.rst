@@ -17,8 +17,8 @@ SDC and once with the sign-off SDC of ``func`` alone.
 2 Changes since R03
 ===================
 
-The coefficient generator registers its Booth partial products before the final
-add and saturation. The time-sharing selects have registered copies next to
+The coefficient generator registers its four complete products before the
+sums and saturation. The time-sharing selects have registered copies next to
 their consumers. The loop's final add is a parallel-prefix adder in its own
 module, and the feed-back-zero flag is applied before the decision register
 copies that drive the multiple selects.

@@ -286,9 +286,12 @@ product is a select among precomputed multiples of C1s (1, 2, 3, 5, 6, 7 and 9
 times), negated by the sign of the level. The thresholds 2Gs, 4Gs and 6Gs are
 formed ahead of the loop, so no division lies in it.
 
-A registered flag beside the decision register tells the loop to feed back zero
-(pass 1 data and control carriers). The flag and the carrier's channel-state
-weight are formed in the stage ahead of the loop. The loop keeps 0.5 ns of slack
+A flag formed in the stage ahead of the loop marks the carriers that feed back
+zero (pass 1 data and control carriers). The slicer applies it to the four
+registered copies of the decision that drive the loop's selects, and a
+registered copy of the flag beside the decision register zeroes the level sent
+to the combiner. The carrier's channel-state weight is formed in the same stage
+ahead of the loop. The loop keeps 0.5 ns of slack
 at the slow corner for a further gate on the fed-back decision. The leaves of the
 clock tree at the slicer and decision loop drive at most six sinks, so that flops
 added later can join them.

@@ -17,7 +17,7 @@ pass CI. Clock tree, routing, GDS and the full sign-off run are open.
 ## Targets and results
 
 The table gives each target against the measured figure. Every figure comes
-from commit 088ff14, run R04 (`make ci` in a clean clone), unless the source
+from commit 3aedc8a, run R06 (`make ci` in a clean clone), unless the source
 column says otherwise. Placement timing is at the slow corner (1.08 V, 125 C)
 in `func`, with 5% OCV, 0.25 ns setup uncertainty, ideal clocks and placement
 parasitics.
@@ -25,14 +25,14 @@ parasitics.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | core clock | 8.203 ns | 8.203 ns constrained | `constraints/func.sdc` |
-| setup WNS after placement | within 5% of the period (-0.41 ns) | +0.119 ns with the SRAM clock's planned 1.0 ns lead; -0.320 ns without it (SRAM read paths only) | R04 |
-| decision-loop slack reserve | 0.5 ns | 1.644 ns (loop cycle A) | R04 |
+| setup WNS after placement | within 5% of the period (-0.41 ns) | +0.125 ns with the SRAM clock's planned 1.0 ns lead; -0.850 ns without it, on SRAM read captures only, which depend on that lead | R06 |
+| decision-loop slack reserve | 0.5 ns | 1.317 ns (loop cycle A) | R06 |
 | latency, last bin to last soft symbol | at most 18,000 cycles | 16,891 cycles | bench run `workload` |
 | cycles a carrier in pass 3 | at most 2.0 | 2.0 | bench run `workload` |
-| utilization | 46% as routed | 44.06% placed (routed figure open) | R04 |
-| logic cells after synthesis | about 32,000 | 35,326 at Q = 1 | R04 |
-| outline | 3:2 | 3,060 x 2,040 um (fixed at RTL freeze, open) | R04 |
-| scan chains | 8, seven on `clk` balanced, one on `hclk` | 7 x 789 on `clk`, 79 on `hclk` | R04 |
+| utilization | 46% as routed | 44.00% placed (routed figure open) | R06 |
+| logic cells after synthesis | about 32,000 | 35,598 at Q = 1 | R06 |
+| outline | 3:2 | 3,060 x 2,040 um (fixed at RTL freeze, open) | R06 |
+| scan chains | 8, seven on `clk` balanced, one on `hclk` | 7 x 797 to 798 on `clk`, 79 on `hclk` | R06 |
 | static IR drop | 3% per rail | not run | |
 | setup and hold at every corner, routed | no violation | not run | |
 | DRC and LVS | no violation | not run | |
@@ -41,7 +41,7 @@ parasitics.
 
 Closed: specification, interface description, plan review table (fourteen
 rows), bit-exact reference model with its cases, the RTL of every unit at
-Q = 1, the self-checking testbench (eleven runs; in R04 the sign-off command measured 100% of lines,
+Q = 1, the self-checking testbench (eleven runs; in R06 the sign-off command measured 100% of lines,
 99.66% of branches, 30 of 30 mutants over all modules and 17 of 20 in control
 logic), the constraints of both modes, and the flow through detailed
 placement with the early sign-off checks passing.

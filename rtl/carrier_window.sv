@@ -68,7 +68,7 @@ module carrier_window #(
   logic [5:0]         working_layer_mod;
   logic [25:0]        working_layer_map;
 
-  logic [5:1]         entry_delay;
+  logic [6:1]         entry_delay;
   logic               request_absent;
   logic [1:0]         request_pass;
   logic [11:0]        request_index;
@@ -132,32 +132,35 @@ module carrier_window #(
   end
 
   // ----------------------------------------------------------------
-  // Request tags, aligned with the read data three cycles later
+  // Request tags, aligned with the read data four cycles later
   // ----------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_delay <= '0;
     end else begin
-      entry_delay <= {entry_delay[4:1], entry_valid};
+      entry_delay <= {entry_delay[5:1], entry_valid};
     end
   end
 
   clock_gate u_tag_gate (
     .clk       (clk),
-    .enable    (entry_valid | entry_delay[2]),
+    .enable    (entry_delay[1] | entry_delay[3]),
     .scan_en   (scan_en),
     .gated_clk (tag_clk)
   );
 
+  // The sequencer holds the tags until its next entry, two cycles at
+  // least, so the request stage takes them one cycle after entry_valid
+  // and still holds them when the aligned stage loads.
   always_ff @(posedge tag_clk) begin
-    if (entry_valid) begin
+    if (entry_delay[1]) begin
       request_absent  <= entry_absent;
       request_pass    <= entry_pass;
       request_index   <= entry_index;
       request_segment <= entry_segment;
     end
-    if (entry_delay[2]) begin
+    if (entry_delay[3]) begin
       aligned_absent  <= request_absent;
       aligned_pass    <= request_pass;
       aligned_index   <= request_index;
@@ -265,7 +268,7 @@ module carrier_window #(
 
   clock_gate u_incoming_gate (
     .clk       (clk),
-    .enable    (entry_delay[3]),
+    .enable    (entry_delay[4]),
     .scan_en   (scan_en),
     .gated_clk (incoming_clk)
   );
@@ -287,7 +290,7 @@ module carrier_window #(
     if (!rst_n) begin
       credit_release <= 1'b0;
     end else begin
-      credit_release <= entry_delay[3] & (aligned_pass == 2'd3) & ~aligned_absent & (read_type != TYPE_DATA);
+      credit_release <= entry_delay[4] & (aligned_pass == 2'd3) & ~aligned_absent & (read_type != TYPE_DATA);
     end
   end
 
@@ -295,7 +298,7 @@ module carrier_window #(
   // Coefficient generation from the bin word, over three cycles
   // ----------------------------------------------------------------
 
-  assign slope_valid  = entry_delay[3];
+  assign slope_valid  = entry_delay[4];
   assign slope_absent = aligned_absent;
   assign slope_index  = aligned_index;
   assign slope        = read_data[61:44];
@@ -308,7 +311,7 @@ module carrier_window #(
 
   clock_gate u_window_gate (
     .clk       (clk),
-    .enable    (entry_delay[5]),
+    .enable    (entry_delay[6]),
     .scan_en   (scan_en),
     .gated_clk (window_clk)
   );
@@ -398,7 +401,7 @@ module carrier_window #(
     if (!rst_n) begin
       issue_valid <= 1'b0;
     end else begin
-      issue_valid <= entry_delay[5] & issuing;
+      issue_valid <= entry_delay[6] & issuing;
     end
   end
 

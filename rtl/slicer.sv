@@ -429,6 +429,8 @@ module slicer #(
   // ----------------------------------------------------------------
 
   logic [7:0]  stored_byte;
+  logic        memory_read;
+  logic [8:0]  read_address;
   logic [63:0] byte_mask;
 
   always_comb begin
@@ -442,12 +444,28 @@ module slicer #(
   assign byte_mask = 64'hFF << {decision_index[2:0], 3'b000};
 
   // Writes follow the requests by an odd number of cycles, so a write
-  // never meets a read.
+  // never meets a read. Only the reads take a stage here, in step with
+  // the symbol buffer banks, because the writes already come one cycle
+  // later with the longer read pipeline.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_read <= 1'b0;
+    end else begin
+      memory_read <= decision_read_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decision_read_enable) begin
+      read_address <= read_index[11:3];
+    end
+  end
+
   sram_512x64 u_decision_memory (
     .clk        (clk),
-    .enable     (decision_read_enable | feedback_write),
+    .enable     (memory_read | feedback_write),
     .write      (feedback_write),
-    .address    (feedback_write ? decision_index[11:3] : read_index[11:3]),
+    .address    (feedback_write ? decision_index[11:3] : read_address),
     .write_data ({8{stored_byte}}),
     .write_mask (byte_mask),
     .read_data  (decision_word)

@@ -19,10 +19,12 @@ module symbol_buffer (
 );
 
   localparam int BANKS = 6;
+  localparam int PAIRS = 2 * (BANKS / 2);
 
   logic [2*BANKS-1:0] bank_write;
   logic [2*BANKS-1:0] bank_read;
   logic [2*BANKS-1:0] read_select;
+  logic [2*BANKS-1:0] capture_select;
   logic [2*BANKS-1:0] data_select;
   logic [63:0]        bank_data [2*BANKS];
   logic [63:0]        selected_data;
@@ -44,40 +46,91 @@ module symbol_buffer (
   end
 
   // ----------------------------------------------------------------
+  // Pair registers
+  // ----------------------------------------------------------------
+
+  // Macros 2p and 2p+1 face one channel, which holds the registers of
+  // pair p, so that the decode has a whole cycle to reach a far pair.
+  // The address and write flag load only on the pair's own accesses,
+  // which also keeps flat synthesis from merging the copies, and keep
+  // gives their flops these names rather than the macro pins'.
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    logic                  pair_access;
+    logic                  pair_written;
+    logic [1:0]            pair_enable;
+    (* keep *) logic       pair_write;
+    (* keep *) logic [8:0] pair_address;
+
+    assign pair_access  = |(bank_write[2*p +: 2] | bank_read[2*p +: 2]);
+    assign pair_written = |bank_write[2*p +: 2];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pair_enable <= '0;
+      end else begin
+        pair_enable <= bank_write[2*p +: 2] | bank_read[2*p +: 2];
+      end
+    end
+
+    // A write and a read never meet in one pair, because both banks
+    // belong to one buffer and the writer never fills the buffer that
+    // is being read.
+    always_ff @(posedge clk) begin
+      if (pair_access) begin
+        pair_write   <= pair_written;
+        pair_address <= pair_written ? write_index[8:0] : read_index[8:0];
+      end
+    end
+  end
+
+  // Write data, one register a buffer column
+  for (genvar u = 0; u < 2; u++) begin : g_column
+    logic                   column_clk;
+    (* keep *) logic [63:0] column_write_data;
+
+    clock_gate u_column_gate (
+      .clk       (clk),
+      .enable    (write_enable & (write_buffer == u[0])),
+      .scan_en   (scan_en),
+      .gated_clk (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      column_write_data <= write_data;
+    end
+  end
+
+  // ----------------------------------------------------------------
   // Macros
   // ----------------------------------------------------------------
 
-  generate
-    for (genvar m = 0; m < 2 * BANKS; m++) begin : g_bank
-      logic [8:0] address;
-
-      // A write and a read never meet in one bank, because the writer
-      // never fills the buffer that is being read.
-      assign address = bank_write[m] ? write_index[8:0] : read_index[8:0];
-
-      sram_512x64 u_sram (
-        .clk        (clk),
-        .enable     (bank_write[m] | bank_read[m]),
-        .write      (bank_write[m]),
-        .address    (address),
-        .write_data (write_data),
-        .write_mask ({64{1'b1}}),
-        .read_data  (bank_data[m])
-      );
-    end
-  endgenerate
+  for (genvar m = 0; m < 2 * BANKS; m++) begin : g_bank
+    sram_512x64 u_sram (
+      .clk        (clk),
+      .enable     (g_pair[m/2].pair_enable[m%2]),
+      .write      (g_pair[m/2].pair_write),
+      .address    (g_pair[m/2].pair_address),
+      .write_data (g_column[m/BANKS].column_write_data),
+      .write_mask ({64{1'b1}}),
+      .read_data  (bank_data[m])
+    );
+  end
 
   // ----------------------------------------------------------------
   // Read return
   // ----------------------------------------------------------------
 
+  // The banks are accessed one cycle after the decode, so the select
+  // runs three stages to meet the captured data.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_select <= '0;
-      data_select <= '0;
+      read_select    <= '0;
+      capture_select <= '0;
+      data_select    <= '0;
     end else begin
-      read_select <= bank_read;
-      data_select <= read_select;
+      read_select    <= bank_read;
+      capture_select <= read_select;
+      data_select    <= capture_select;
     end
   end
 

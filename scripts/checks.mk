@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------
+# checks.mk  Own checks of the routed design and their cases
+# ----------------------------------------------------------------
+
+CHECKS_DIR      ?= build/checks
+CHECKS_OPENROAD := openroad -exit -no_init -threads 4
+
+ROUTED          ?= $(BUILD_DIR)/6_final.odb
+PARASITICS      ?= build/signoff-$(DESIGN)/parasitics
+SCAN_SOURCE     ?= $(if $(wildcard $(BUILD_DIR)/6_final.v),$(BUILD_DIR)/6_final.v,$(BUILD_DIR)/4_cts.odb)
+SCAN_DATABASE   ?= $(if $(wildcard $(BUILD_DIR)/6_final.odb),$(BUILD_DIR)/6_final.odb,$(BUILD_DIR)/4_cts.odb)
+
+SCAN_CASE        := tests/cases/scan_swapped_links.tcl
+UTILIZATION_CASE := tests/cases/utilization_removed_cells.tcl
+CLOCKS_CASE      := tests/cases/clocks_lead_target.tcl
+
+.PHONY: check-scan check-scan-case check-utilization check-utilization-case check-clocks check-clocks-case
+
+# Runs a check into its log and prints its verdict line. A check that
+# stops without a verdict, or passes with an error status, fails.
+define check_verdict
+	@mkdir -p $(CHECKS_DIR)
+	@{ $(2); } > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
+	verdict=$$(grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/$(1).log | tail -1); \
+	if [ $$status -eq 0 ] && [ "$${verdict%% *}" = PASS ]; then echo "$$verdict"; exit 0; fi; \
+	if [ "$${verdict%% *}" = FAIL ]; then echo "$$verdict"; \
+	else echo "FAIL $(1): stopped without a verdict (status $$status), see $(CHECKS_DIR)/$(1).log"; fi; \
+	exit 1
+endef
+
+# Runs a check on a bad case, which it must reject with the given line.
+define check_rejects
+	@mkdir -p $(CHECKS_DIR)
+	@{ $(2); } > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q -E '$(strip $(3))' $(CHECKS_DIR)/$(1).log; then \
+	    echo "PASS $(1): the check rejects $(4)"; \
+	else \
+	    echo "FAIL $(1): the check does not reject $(4) (status $$status), see $(CHECKS_DIR)/$(1).log"; exit 1; \
+	fi
+endef
+
+# ================================================================
+# Scan shift
+# ================================================================
+check-scan:
+	$(call check_verdict,check-scan,SCAN_DIR=$(CHECKS_DIR)/scan scripts/scan_shift.sh $(SCAN_SOURCE))
+
+# Two links of chain 3 swapped: the chain closes a loop and is short.
+check-scan-case:
+	$(call check_rejects,check-scan-case,\
+	    mkdir -p $(CHECKS_DIR)/scan-case && \
+	    SCAN_CASE_DATABASE=$(SCAN_DATABASE) SCAN_CASE_NETLIST=$(CHECKS_DIR)/scan-case/swapped.v \
+	        $(CHECKS_OPENROAD) $(SCAN_CASE) && \
+	    SCAN_DIR=$(CHECKS_DIR)/scan-case/run scripts/scan_shift.sh $(CHECKS_DIR)/scan-case/swapped.v,\
+	    ^3 +clk .*FAIL$$,$(SCAN_CASE))
+
+# ================================================================
+# Utilization
+# ================================================================
+check-utilization:
+	$(call check_verdict,check-utilization,ROUTED=$(ROUTED) $(CHECKS_OPENROAD) scripts/check_utilization.tcl)
+
+# Half of the standard cells removed from the routed database
+check-utilization-case:
+	$(call check_rejects,check-utilization-case,\
+	    mkdir -p $(CHECKS_DIR)/utilization-case && \
+	    UTILIZATION_CASE_SOURCE=$(ROUTED) UTILIZATION_CASE_DATABASE=$(CHECKS_DIR)/utilization-case/removed.odb \
+	        $(CHECKS_OPENROAD) $(UTILIZATION_CASE) && \
+	    ROUTED=$(CHECKS_DIR)/utilization-case/removed.odb $(CHECKS_OPENROAD) scripts/check_utilization.tcl,\
+	    ^FAIL utilization: ,$(UTILIZATION_CASE))
+
+# ================================================================
+# Clock tree
+# ================================================================
+# The fast corner gives figures only and runs first, so that the last
+# verdict is the slow corner's.
+check-clocks:
+	$(call check_verdict,check-clocks,\
+	    ROUTED=$(ROUTED) PARASITICS=$(PARASITICS) CORNER=fast $(CHECKS_OPENROAD) scripts/check_clocks.tcl && \
+	    ROUTED=$(ROUTED) PARASITICS=$(PARASITICS) CORNER=slow $(CHECKS_OPENROAD) scripts/check_clocks.tcl)
+
+# A lead target of 1.5 ns, which no SRAM of the tree meets
+check-clocks-case:
+	$(call check_rejects,check-clocks-case,\
+	    CLOCK_SETTINGS=$(CLOCKS_CASE) ROUTED=$(ROUTED) PARASITICS=$(PARASITICS) CORNER=slow \
+	        $(CHECKS_OPENROAD) scripts/check_clocks.tcl,\
+	    ^FAIL clocks at slow: ([0-9]+) of \1 SRAM,$(CLOCKS_CASE))

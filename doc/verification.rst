@@ -54,6 +54,15 @@ The checks below are active in every run, whatever it drives.
 * ``bin_ready`` and ``sym_valid`` must be low at every ``clk`` edge during a
   core reset, and ``bin_ready`` must stay low from a core reset, or from a
   write that clears CTRL enable, until enable is written again.
+* The bench counts the carriers that the core has taken, from the bins
+  accepted at the port, the count restarts that have completed and the core
+  resets. While CTRL enable is 1 and the count is known, ``bin_ready`` must be
+  high ahead of carriers 1 to 2,807. A partial symbol holds the buffer that it
+  fills, so only a symbol's first bin may wait for a free buffer and only its
+  last bin for the sequencer, as sections 2.1 and 2.2 of the specification
+  require. The count is lost when a bin is accepted while a restart write is
+  in flight, and is known again after the next core reset, or in the
+  ``restart`` run once STATUS shows how the restart landed.
 * A register model follows every transfer. A legal transfer must receive OKAY
   and an illegal one (a size other than word, bits 1:0 of the address not
   zero, an offset of 0x20 + 8Q or above) ERROR. A read must return the model's
@@ -123,10 +132,12 @@ Run                              Drives and checks                              
                                  must stay clear until the next bin. A partial
                                  symbol kept while CTRL enable is 0. The restart
                                  swept in clk steps across the last bin of a
-                                 symbol. A restart that meets a full count
-                                 while the sequencer is busy, whose next bin
-                                 must be taken within 64 cycles. The old and the
-                                 next symbol checked whole.
+                                 symbol. While the sequencer is busy, a restart
+                                 one bin short of a full count, after which
+                                 carriers 0 and 1 must be taken in consecutive
+                                 cycles, and a restart that meets a full count,
+                                 whose next bin must be taken within 64 cycles.
+                                 The old and the next symbol checked whole.
 ``+test=reset_core +seed=3``     Core resets of minimum length from four random     8, 9
                                  states, in each ``hclk`` cycle of a read and of a
                                  write, during input and during output. Each is
@@ -199,3 +210,52 @@ that the sweep produced both. Only layer C's two codes (2 and 3) are swapped in
 LAYER_MAP, because they change nothing but the layer field of the soft symbol,
 so the bench can tell which value a symbol used without a second set of
 expected words. A symbol must use one value for all its carriers.
+
+6 Mutation check
+================
+
+The mutation check of sign-off repeats the runs for each fault that it draws
+into the RTL. The restart fault of the bin writer, which held the bin after a
+restarted carrier 0 when the count stood one short of a full symbol, is caught
+by the ``bin_ready`` check of section 2 in the ``restart`` run.
+
+The two faults below change a memory wrapper but no port. The check keeps
+them as survivors because its proof cuts the macro out, while the runs use
+the macro's own model.
+
+=====================================  ========================================================
+Fault                                  Why no port shows it
+=====================================  ========================================================
+Read capture of any SRAM also loaded   The macro drives its output only on a read and holds it
+after a write (``~write`` of the       through a write. A capture after a write therefore
+capture enable stuck at 1)             reloads the word that the capture register already
+                                       holds from the last read.
+Decision memory enable held high       The extra reads repeat the last requested address. The
+(the write term of the enable stuck    carrier window uses a decision word two cycles after its
+at 1)                                  capture. The only extra capture in that time comes from
+                                       a read in the cycle after the requested one, which finds
+                                       the word unchanged, since a write in that cycle takes
+                                       the place of the read. Requests come every second cycle
+                                       at most, and writes fall in the cycles between the
+                                       reads.
+=====================================  ========================================================
+
+A draw with another seed (``--seed 2``) left six survivors, which are listed
+below as open weaknesses of the testbench. Only the first two are thought to
+need a test. The other four were not analysed in full.
+
+=====================================  ========================================================
+Fault                                  Status
+=====================================  ========================================================
+``threshold_two[1]`` of the slicer     Open. The threshold moves by 2, which the committed
+stuck at 1                             cases seldom reach.
+``copy_load`` of the slicer without    Open. No run starts the loop from a state that shows
+its reset                              the missing reset.
+Symbol-buffer capture also loaded      Probably no port effect, as for the read capture above.
+after a write
+``data_valid`` of the symbol buffer    Probably no port effect, since the read-data register
+held high                              then only reloads a selected word.
+One stuck bit in the hold path of a    Not analysed.
+capture register
+Clock of a clock gate inverted         Not analysed.
+=====================================  ========================================================

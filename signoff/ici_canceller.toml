@@ -6,10 +6,14 @@ include  = "signoff/ici_canceller.limits.toml"
 design   = "design.json"
 patience = 3
 
+# A saved copy of a run is judged with -D build=FOLDER.
+[vars]
+build = "build/ici_canceller"
+
 [files]
-synth = "build/ici_canceller/1_synth.v"
-odb   = "build/ici_canceller/6_final.odb"
-gds   = "build/ici_canceller/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # ================================================================
 # Modes
@@ -36,6 +40,19 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched after global placement"
+
+# ================================================================
+# Unread inputs
+# ================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "a slave tells a transfer from IDLE and BUSY by bit 1 alone, and treats SEQ as NONSEQ"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has a writable bit above bit 25"
 
 # ================================================================
 # Power

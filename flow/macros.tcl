@@ -62,6 +62,12 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
+# Rows under the macros are cut, or the Metal1 follow pins of the grid
+# would run through the SRAMs' own Metal1. The slivers beside the
+# columns go too, since no TopMetal1 strap could feed their rails.
+set row_min_width 20.0
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
 # ================================================================
 # Halos and blockages
 # ================================================================

@@ -126,7 +126,9 @@ Run                              Drives and checks                              
                                  each written after the previous symbol's last
                                  bin while that symbol is in flight.
 ``+test=stress``                 Two symbols of extreme values, band-edge carrier   none
-                                 types and output clamps.
+                                 types and output clamps, and a third whose
+                                 combined symbols lie on and beside every
+                                 slicing threshold (section 3.1).
 ``+test=restart``                A partial symbol with a dropped bin, a count       11
                                  restart, and two full symbols. Input-restarted
                                  must stay clear until the next bin. A partial
@@ -155,10 +157,41 @@ Run                              Drives and checks                              
                                  symbol's last soft symbol.
 ===============================  =================================================  ===============
 
-Together the runs simulate about 630,000 ``clk`` cycles. Review faults 2, 4,
+Together the runs simulate about 645,000 ``clk`` cycles. Review faults 2, 4,
 5, 7 and 10 concern the floorplan, timing and the changes planned after
 sign-off, and are covered by sign-off and the change flow rather than by the
 bench.
+
+3.1 Threshold symbol
+--------------------
+
+The third symbol of the stress case is built so that a slicing error reaches
+the output. Its kernel has only the tap below the carrier, and its even
+carriers have no slope. The combined symbol of an even carrier then follows
+from its own bin and from the previous pass's decision of the odd carrier above
+it, which leaks into that bin. The generator places each odd carrier at the
+centre of one of its levels, far enough from the thresholds that its decision
+is the same in every pass. It solves for the bin of each even carrier so that
+one part of its combined symbol lies exactly on a target in passes 2 and 3, and
+confirms every target with the reference model. The decision of an even
+carrier enters the loop term of the odd carrier above it, so a wrong decision
+shows in that carrier's soft symbol.
+
+The targets are the thresholds of the carrier's modulation and the values one
+and two steps to either side of each, taken in turn in both parts. The table
+below gives their number.
+
+==========  ================================  =======
+Carriers    Thresholds                        Targets
+==========  ================================  =======
+64-QAM      0, ±2Gs, ±4Gs, ±6Gs               793
+16-QAM      0, ±4Gs                           297
+QPSK        0                                 198
+control     0, real part                      117
+==========  ================================  =======
+
+Gs ranges from 1 to 12,645 over the 1,288 data carriers on a target and is even
+for 653 of them. A fault in bit 1 of 2Gs shows only where Gs is even.
 
 4 Throughput figures
 ====================
@@ -240,17 +273,28 @@ at 1)                                  capture. The only extra capture in that t
                                        reads.
 =====================================  ========================================================
 
-A draw with another seed (``--seed 2``) left six survivors, which are listed
-below as open weaknesses of the testbench. Only the first two are thought to
-need a test. The other four were not analysed in full.
+With the default seed the check catches all 30 faults drawn over all modules
+and 18 of the 20 in control logic, whose two survivors are the memory faults
+above. A draw with another seed (``--seed 2``) catches 27 of 30 and 18 of 20.
+Without the third symbol of the ``stress`` run (section 3.1) this draw leaves
+the six survivors below. That symbol catches the first, and the second changes
+no port. The other four were not analysed in full.
 
 =====================================  ========================================================
 Fault                                  Status
 =====================================  ========================================================
-``threshold_two[1]`` of the slicer     Open. The threshold moves by 2, which the committed
-stuck at 1                             cases seldom reach.
-``copy_load`` of the slicer without    Open. No run starts the loop from a state that shows
-its reset                              the missing reset.
+``threshold_two[1]`` of the slicer     Caught by ``stress``. The threshold 2Gs moves up by 2
+stuck at 1                             where Gs is even, and the third symbol places combined
+                                       symbols on 2Gs and one step to either side of it.
+``copy_load`` of the slicer without    No port shows it. The flag's next value is the
+its reset                              combined-symbol valid flag and the inverse of the flag
+                                       itself, and the core reset clears that valid flag. The
+                                       reset synchronizer holds the core in reset for at least
+                                       two ``clk`` edges after ``rst_n`` rises, so the flag
+                                       loads 0 at the first of them. Until then it enables
+                                       only the copies of the decision, which the reset holds
+                                       at 0. The ``reset_core`` and ``reset_both`` runs pass
+                                       with the fault for eight seeds each.
 Symbol-buffer capture also loaded      Probably no port effect, as for the read capture above.
 after a write
 ``data_valid`` of the symbol buffer    Probably no port effect, since the read-data register

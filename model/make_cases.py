@@ -300,6 +300,173 @@ def stress_symbol(symbol, config, rng):
     return {"config": config, "words": symbol_words(bins, channels, slopes, kinds), "levels": levels}
 
 
+# -- Threshold symbol ----------------------------------------------
+
+# Carriers leak only into the bin below. A carrier with no slope then leaks
+# nowhere, and its combined symbol follows from its own bin and the previous
+# pass's decision of the carrier above it.
+THRESHOLD_KERNEL  = {-2: (0, 0), -1: (64, 0), 1: (0, 0), 2: (0, 0)}
+THRESHOLD_LAYERS  = [2, 1, 2, 0, 3, 2, 1, 2, 0, 3, 1, 2, 2]
+THRESHOLD_OFFSETS = [-2, -1, 0, 1, 2]
+THRESHOLD_STEPS   = {
+    model.QPSK:  [0],
+    model.QAM16: [-4, 0, 4],
+    model.QAM64: [-6, -4, -2, 0, 2, 4, 6],
+}
+CONTROL_EVERY     = 12
+PLACING_ATTEMPTS  = 100
+BIN_LIMIT         = 2047
+
+
+def polar(rng, magnitude, bits):
+    return quantize(magnitude * cmath.exp(1j * rng.uniform(-math.pi, math.pi)), bits)
+
+
+def combined_value(channel, bin_value, leaked):
+    residual = (2 * bin_value[0] - leaked[0], 2 * bin_value[1] - leaked[1])
+    return model.shift_pair(model.multiply_conjugate(channel, residual), model.SHIFT)
+
+
+def landing_bin(channel, leaked, part, value, other):
+    # Bin whose combined symbol has exactly value in one part, and in the
+    # other part the value nearest other that the grid allows
+    weights = channel if part == 0 else (-channel[1], channel[0])
+    solved = 0 if abs(weights[0]) >= abs(weights[1]) else 1
+    free = 1 - solved
+    target = complex(value + 0.5, other + 0.5) if part == 0 else complex(other + 0.5, value + 0.5)
+    start = (16 * target * complex(*channel) / model.magnitude_squared(channel) + complex(*leaked)) / 2
+    centre = round(start.real if free == 0 else start.imag)
+
+    best = None
+    for free_bin in range(max(centre - 48, -BIN_LIMIT), min(centre + 48, BIN_LIMIT) + 1):
+        rest = weights[solved] * leaked[solved] - weights[free] * (2 * free_bin - leaked[free])
+        low, high, step = 16 * value + rest, 16 * value + 15 + rest, 2 * weights[solved]
+        if step < 0:
+            low, high, step = -high, -low, -step
+        for solved_bin in range(max(-(-low // step), -BIN_LIMIT), min(high // step, BIN_LIMIT) + 1):
+            bin_value = (solved_bin, free_bin) if solved == 0 else (free_bin, solved_bin)
+            u = combined_value(channel, bin_value, leaked)
+            distance = abs(u[1 - part] - other)
+            if u[part] == value and (best is None or distance < best[0]):
+                best = (distance, bin_value)
+    return best[1] if best else None
+
+
+def threshold_pair(rng, k, kind, modulation, part, target, other, config):
+    # Carrier k has no slope and lands on the target in passes 2 and 3. The
+    # data carrier above it leaks into its bin and holds one decision in
+    # every pass, far from its thresholds, while its loop term follows the
+    # decision of carrier k.
+    channel = polar(rng, 4 * (450 / 4) ** rng.random(), 10)
+    if channel == model.ZERO:
+        return None
+
+    gs = model.magnitude_squared(channel) >> model.SHIFT
+    value = target[0] * gs + target[1]
+    other_value = other[0] * gs + other[1]
+
+    # Carrier above
+    paired = k + 1 < CARRIERS
+    leak = model.ZERO
+    level = model.ZERO
+    if paired:
+        # Loop term near a 25th of the upper carrier's Gs, so that a changed
+        # decision below moves its soft symbol by several steps but never its
+        # own decision
+        size = abs(complex(*channel))
+        pair_size = min(280, max(24, math.sqrt(25 * rng.uniform(4, 24) * size)))
+        leak_size = min(60, max(1, pair_size ** 2 / (25 * size)))
+        pair_channel = polar(rng, pair_size, 10)
+        scaled_leak = polar(rng, leak_size, 8)
+        slope = (4 * scaled_leak[0] + rng.randrange(4), 4 * scaled_leak[1] + rng.randrange(4))
+        leak = model.leakage_coefficients(model.Carrier(model.ZERO, pair_channel, slope, DATA), config, Q)[-1]
+        level = (rng.choice(LEVELS[modulation]), rng.choice(LEVELS[modulation]))
+        if leak == model.ZERO:
+            return None
+
+    # Carrier on the threshold
+    bin_value = landing_bin(channel, model.multiply(leak, level), part, value, other_value)
+    if bin_value is None:
+        return None
+    u = combined_value(channel, bin_value, model.multiply(leak, level))
+    decision = model.decide(u, gs, kind, modulation)
+    placed = [(kind, channel, model.ZERO, bin_value, decision)]
+    if not paired:
+        return placed, u
+
+    # Bin of the carrier above, centred on its level
+    pair_gs = (model.magnitude_squared(pair_channel) + model.magnitude_squared(leak)) >> model.SHIFT
+    loop = model.multiply(model.shift_pair(model.multiply_conjugate(leak, channel), model.SHIFT), decision)
+    known = model.multiply_conjugate(leak, (2 * bin_value[0], 2 * bin_value[1]))
+    wanted = complex(16 * (level[0] * pair_gs + loop[0]) - known[0] + 8,
+                     16 * (level[1] * pair_gs + loop[1]) - known[1] + 8)
+    twice = wanted * complex(*pair_channel) / model.magnitude_squared(pair_channel)
+    pair_bin = (round(twice.real / 2), round(twice.imag / 2))
+    if max(abs(part_value) for part_value in pair_bin) > BIN_LIMIT:
+        return None
+    first_pass = model.shift_pair(model.add(model.multiply_conjugate(pair_channel, (2 * pair_bin[0], 2 * pair_bin[1])),
+                                            known), model.SHIFT)
+    later_pass = model.subtract(first_pass, loop)
+    for pair_u in (first_pass, later_pass):
+        if model.decide(pair_u, pair_gs, DATA, modulation) != level:
+            return None
+    return placed + [(DATA, pair_channel, slope, pair_bin, level)], u
+
+
+def threshold_symbol(rng):
+    config = model.Configuration(layer_mod(model.QPSK, model.QAM16, model.QAM64),
+                                 layer_map(THRESHOLD_LAYERS), THRESHOLD_KERNEL)
+    kinds    = [DATA] * CARRIERS
+    channels = [model.ZERO] * CARRIERS
+    slopes   = [model.ZERO] * CARRIERS
+    bins     = [model.ZERO] * CARRIERS
+    levels   = [model.ZERO] * CARRIERS
+    targets  = []
+    served   = {modulation: 0 for modulation in THRESHOLD_STEPS}
+
+    # Every step and offset of the modulation in turn, in both parts. One
+    # pair in twelve holds a control carrier on zero.
+    for k in range(0, CARRIERS, 2):
+        modulation = model.modulation(k, config)
+        choices = [(step, offset) for step in THRESHOLD_STEPS[modulation] for offset in THRESHOLD_OFFSETS]
+        if (k // 2) % CONTROL_EVERY == CONTROL_EVERY - 1:
+            kind, part, target = CONTROL, 0, (0, THRESHOLD_OFFSETS[(k // 2) % len(THRESHOLD_OFFSETS)])
+        else:
+            turn = served[modulation]
+            served[modulation] += 1
+            kind, part, target = DATA, (turn // len(choices)) % 2, choices[turn % len(choices)]
+        other = rng.choice(choices)
+
+        for attempt in range(PLACING_ATTEMPTS):
+            result = threshold_pair(rng, k, kind, modulation, part, target, other, config)
+            if result is not None:
+                break
+        else:
+            sys.exit(f"threshold symbol: carrier {k} found no bins for its target after {PLACING_ATTEMPTS} channels")
+        placed, u = result
+        for j, (carrier_kind, channel, slope, bin_value, level) in enumerate(placed):
+            kinds[k + j], channels[k + j], slopes[k + j] = carrier_kind, channel, slope
+            bins[k + j], levels[k + j] = bin_value, level
+        targets.append((k, u))
+
+    words = symbol_words(bins, channels, slopes, kinds)
+    check_landing(words, config, targets, levels)
+    return {"config": config, "words": words, "levels": levels}
+
+
+def check_landing(words, config, targets, levels):
+    trace = []
+    model.process_symbol(words, config, Q, trace)
+    by_pass = {(record.pass_number, record.k): record for record in trace}
+    for k, u in targets:
+        for pass_number in (1, 2, 3):
+            record = by_pass[(pass_number, k)]
+            if pass_number > 1 and record.u != u:
+                sys.exit(f"threshold symbol: carrier {k} pass {pass_number} has u {record.u}, planned {u}")
+            if k + 1 < CARRIERS and by_pass[(pass_number, k + 1)].decision != levels[k + 1]:
+                sys.exit(f"threshold symbol: carrier {k + 1} pass {pass_number} left its level {levels[k + 1]}")
+
+
 def stress_case():
     rng = random.Random(20240503)
     configs = [
@@ -310,7 +477,8 @@ def stress_case():
                             layer_map([0, 0, 3, 3, 1, 1, 2, 2, 0, 1, 3, 1, 0]),
                             {-2: (511, 511), -1: (-512, 0), 1: (0, 511), 2: (-512, -512)}),
     ]
-    return [stress_symbol(symbol, config, rng) for symbol, config in enumerate(configs)]
+    symbols = [stress_symbol(symbol, config, rng) for symbol, config in enumerate(configs)]
+    return symbols + [threshold_symbol(random.Random(20240504))]
 
 
 CASE_BUILDERS = {

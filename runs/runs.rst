@@ -22,8 +22,13 @@ R03    c485528    detailed placement, Q = 1   -0.759       -83.8         -0.178 
 R04    088ff14    detailed placement, Q = 1   +0.119       0.0           +0.091      -           -          752,423      r04-pipelined-rtl
 R05    -          clock tree (trial)          -2.185       -693          -1.185      -           -          -            r05-first-clock-tree
 R06    3aedc8a    detailed placement, Q = 1   +0.125       0.0           +0.090      -           -          748,609      r06-kept-adders
-R07    3aedc8a    GDS (trial, three trees)    -2.051       -18.3         -0.231      0           0          -            r07-first-routing
+R07    3aedc8a    GDS (trial, three trees)    -2.051       -18.3         -0.231      0           -          908,420      r07-first-routing
+R08    3a4fed9    GDS, whole sign-off run     -1.343       -5.96         -0.008      0           444,780    866,418      r08-first-full-signoff
 =====  =========  ==========================  ===========  ============  ==========  ==========  =========  ===========  ==============
+
+From R07 on, the timing figures are sign-off's, on extracted parasitics with
+propagated clocks, and hold is the worst of every mode and corner. The DRC
+count of R08 comes from the Metal1 follow pins that crossed the SRAMs.
 
 R02 ran on a Q = 2 netlist of the RTL before Q was set in the top, and R03 on
 the Q = 1 netlist of the same commit. The hold figure before the tree is for

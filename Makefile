@@ -14,7 +14,9 @@ SIGNOFF     := signoff run $(CONFIG)
 
 export BUILD_DIR DESIGN_JSON
 
-.PHONY: all synth floorplan place cts route final ci signoff check-floorplan \
+include scripts/checks.mk
+
+.PHONY: all synth floorplan place cts route final views ci signoff check-floorplan \
         ci-function ci-model ci-xprop ci-xprop-case ci-flow ci-early ci-floorplan ci-floorplan-case FORCE
 .DELETE_ON_ERROR:
 
@@ -34,8 +36,9 @@ GRID_INPUTS      := flow/grid.tcl $(SETTINGS) $(BUILD_DIR)/2_3_pins.odb
 GLOBAL_INPUTS    := flow/global_place.tcl flow/scan_stitch.tcl $(SETTINGS) $(BUILD_DIR)/2_4_grid.odb
 DETAIL_INPUTS    := flow/detail_place.tcl $(SETTINGS) $(BUILD_DIR)/3_1_global_place.odb
 CTS_INPUTS       := flow/cts.tcl $(SETTINGS) $(BUILD_DIR)/3_2_detail_place.odb
-ROUTE_INPUTS     := flow/route.tcl $(SETTINGS) $(BUILD_DIR)/4_cts.odb
-FINAL_INPUTS     := flow/final.tcl $(SETTINGS) $(BUILD_DIR)/5_route.odb
+ROUTE_INPUTS     := flow/route.tcl flow/routing.tcl $(SETTINGS) $(BUILD_DIR)/4_cts.odb
+REPAIR_INPUTS    := flow/route_repair.tcl flow/routing.tcl flow/extract.tcl $(SETTINGS) $(BUILD_DIR)/5_1_route.odb
+FINAL_INPUTS     := flow/final.tcl flow/gds.py $(SETTINGS) $(BUILD_DIR)/5_route.odb
 
 # A stage is redone when the content of its inputs changes. Each stamp
 # holds a hash of the inputs and is rewritten only when the hash differs.
@@ -116,15 +119,35 @@ $(BUILD_DIR)/4_cts.stamp: $(CTS_INPUTS) FORCE
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp
 	$(call run_stage,4_cts,$(OPENROAD) flow/cts.tcl)
 
-$(BUILD_DIR)/5_route.stamp: $(ROUTE_INPUTS) FORCE
+$(BUILD_DIR)/5_1_route.stamp: $(ROUTE_INPUTS) FORCE
 	$(stamp)
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp
-	$(call run_stage,5_route,$(OPENROAD) flow/route.tcl)
+$(BUILD_DIR)/5_1_route.odb: $(BUILD_DIR)/5_1_route.stamp
+	$(call run_stage,5_1_route,$(OPENROAD) flow/route.tcl)
+
+$(BUILD_DIR)/5_2_repair.stamp: $(REPAIR_INPUTS) FORCE
+	$(stamp)
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_2_repair.stamp
+	$(call run_stage,5_2_repair,$(OPENROAD) flow/route_repair.tcl)
 
 $(BUILD_DIR)/6_final.stamp: $(FINAL_INPUTS) FORCE
 	$(stamp)
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.stamp
 	$(call run_stage,6_final,$(OPENROAD) flow/final.tcl)
+
+# ================================================================
+# Hand-off views
+# ================================================================
+# One session a corner, so that each timing model holds only its own
+# corner's delays.
+VIEWS_INPUTS := flow/views.tcl flow/settings.tcl constraints/func.sdc $(BUILD_DIR)/6_final.odb
+
+views: $(BUILD_DIR)/views/$(DESIGN).lef
+
+$(BUILD_DIR)/7_views.stamp: $(VIEWS_INPUTS) FORCE
+	$(stamp)
+$(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/7_views.stamp
+	$(call run_stage,7_views_slow,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call run_stage,7_views_fast,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
 
 # ================================================================
 # Floorplan and scan check
@@ -188,7 +211,23 @@ ci:
 # ================================================================
 # Sign-off
 # ================================================================
-signoff: final
+# The sign-off command first, since the clock check reads its
+# parasitics, then the project's own checks with their bad inputs.
+OWN_CHECKS := check-scan check-scan-case check-utilization check-utilization-case check-clocks check-clocks-case
+
+signoff: final views
+	@passed=0; failed=0; \
+	for step in signoff-run $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$step"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run:
 	$(SIGNOFF) --out build/signoff-$(DESIGN)
 
 FORCE:

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# cts.tcl  Clock tree, SRAM clock branch and post-tree repair
+# cts.tcl  Clock trees, SRAM clock branch and post-tree repair
 # ----------------------------------------------------------------
 
 source flow/common.tcl
@@ -12,41 +12,414 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc new_buffer {master name input x y} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $output
-    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-    $inst setPlacementStatus PLACED
-    return $output
+proc mean {values} { expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])} }
+
+# ================================================================
+# Placement of clock cells
+# ================================================================
+# Macros with their halos and the placement blockages take no clock
+# cell. A point inside one moves to its nearest free edge, so that
+# legalization never carries a cell far from its loads.
+set keep_out {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo [expr {round(($macro_halo + 2.0) * $dbu)}]
+    lappend keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set core [$block getCoreArea]
+
+proc free_point {x y} {
+    global keep_out core
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set moved 0
+        foreach box $keep_out {
+            lassign $box x0 y0 x1 y1
+            if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+            set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+            foreach move [lsort -real -index 0 $moves] {
+                lassign $move distance new_x new_y
+                if {$new_x > [$core xMin] && $new_x < [$core xMax] && $new_y > [$core yMin] && $new_y < [$core yMax]} break
+            }
+            set x $new_x
+            set y $new_y
+            set moved 1
+        }
+        if {!$moved} break
+    }
+    list $x $y
 }
 
-# Buffers every step along a straight run, each driving the next.
-proc buffer_run {net name from to} {
-    global sram_branch_buffer sram_branch_step
-    lassign $from x0 y0
-    lassign $to x1 y1
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set count [expr {max(1, int(ceil($length / $sram_branch_step)))}]
-    for {set index 1} {$index <= $count} {incr index} {
-        set x [expr {$x0 + ($x1 - $x0) * $index / double($count)}]
-        set y [expr {$y0 + ($y1 - $y0) * $index / double($count)}]
-        set net [new_buffer $sram_branch_buffer ${name}_$index $net $x $y]
-    }
+proc new_clock_cell {master name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    lassign [free_point $x $y] x y
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc new_clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
     return $net
 }
 
-# Rising clock arrival at the slow corner. The worst slack query brings
-# the arrivals up to date first.
-proc clock_arrival {iterm} {
-    sta::worst_slack_cmd max
-    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    return [sta::time_sta_ui [dict get $times clk slow]]
+proc input_of {inst} {
+    foreach pin {A CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} { return $iterm }
+    }
+    error "[$inst getName] has no clock input"
 }
+
+proc output_of {inst} {
+    foreach pin {X GCLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} { return $iterm }
+    }
+    error "[$inst getName] has no clock output"
+}
+
+proc new_name {kind} {
+    incr ::clock_cell_count($kind)
+    return ${kind}_$::clock_cell_count($kind)
+}
+
+# A load is reached along its path, first upright from the driver and
+# then across, with a repeater each buffer step. A load in a channel
+# carries the channel's mouth as its position and its own place as the
+# end of its path, so that the wire runs along the channel.
+proc connect_load {net x y item} {
+    global clock_buffer_step tree_buffer dbu
+    lassign $item load_x load_y iterm path
+    set points [list [list $x $y] [list $x $load_y] [list $load_x $load_y] {*}$path]
+    set legs {}
+    set length 0.0
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        lappend legs [list $from $to $leg]
+        set length [expr {$length + $leg}]
+    }
+    set count [expr {int(ceil($length / $dbu / $clock_buffer_step)) - 1}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set along [expr {$length * $index / ($count + 1)}]
+        foreach leg $legs {
+            lassign $leg from to size
+            if {$along <= $size} break
+            set along [expr {$along - $size}]
+        }
+        set fraction [expr {$size > 0 ? $along / $size : 0.0}]
+        set name [new_name ${::tree_prefix}_repeater]
+        set inst [new_clock_cell $tree_buffer $name \
+                      [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $fraction}] \
+                      [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $fraction}]]
+        [$inst findITerm A] connect $net
+        set net [new_clock_net ${name}_net]
+        [$inst findITerm X] connect $net
+    }
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# ================================================================
+# Channels
+# ================================================================
+# Registers between two macros of a column sit in a channel, which the
+# clock enters only from its mouth on the corridor. Each channel is
+# clustered on its own until it has a single top, which then joins the
+# tree of the open area at the mouth.
+set columns {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend columns [$box xMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+
+proc channel_of {x y} {
+    dict for {left boxes} $::columns {
+        set boxes [lsort -integer -index 1 $boxes]
+        lassign [lindex $boxes 0] x0 y0 x1 y1
+        if {$x < $x0 || $x > $x1} continue
+        set mouth [expr {($x0 + $x1) / 2 < $::die_centre ? $x1 : $x0}]
+        foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
+            if {$y >= [lindex $lower 3] && $y <= [lindex $upper 1]} {
+                return [list $left,[lindex $lower 3] $mouth]
+            }
+        }
+    }
+    return {}
+}
+
+# Groups by channel, the open area under an empty key.
+proc by_channel {items} {
+    set zones {}
+    foreach item $items {
+        lassign $item x y iterm path
+        set zone [expr {[llength $path] ? "" : [lindex [channel_of $x $y] 0]}]
+        dict lappend zones $zone $item
+    }
+    return $zones
+}
+
+proc to_mouth {item} {
+    lassign $item x y iterm path
+    lassign [channel_of $x $y] zone mouth
+    list $mouth $y $iterm [list [list $x $y]]
+}
+
+# ================================================================
+# Clustering
+# ================================================================
+# Items are {x y iterm}. A set is cut into the fewest groups of at most
+# limit items by halving along the longer side of its box, each half
+# taking its share of the groups.
+proc item_box {items} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+
+proc cluster {items limit {count 0}} {
+    set size [llength $items]
+    if {!$count} { set count [expr {int(ceil($size / double($limit)))}] }
+    if {$count <= 1} { return [list $items] }
+    lassign [item_box $items] x0 y0 x1 y1
+    set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $items]
+    set first [expr {$count / 2}]
+    set cut [expr {int(round($size * double($first) / $count))}]
+    concat [cluster [lrange $sorted 0 [expr {$cut - 1}]] $limit $first] \
+           [cluster [lrange $sorted $cut end] $limit [expr {$count - $first}]]
+}
+
+# Leaf groups wider than leaf_span are halved again, so that no leaf
+# needs a repeater to reach a register.
+proc compact {groups} {
+    set result {}
+    foreach group $groups {
+        lassign [item_box $group] x0 y0 x1 y1
+        if {[llength $group] > 1 && max($x1 - $x0, $y1 - $y0) > $::leaf_span * $::dbu} {
+            lappend result {*}[compact [cluster $group [expr {([llength $group] + 1) / 2}]]]
+        } else {
+            lappend result $group
+        }
+    }
+    return $result
+}
+
+proc pin_item {iterm} {
+    set box [[$iterm getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm {}
+}
+
+# One buffer for each group at the centre of its loads. The buffers'
+# inputs are the items of the next level.
+proc drive_groups {groups master kind} {
+    set items {}
+    foreach group $groups {
+        set x [expr {round([mean [lmap item $group {lindex $item 0}]])}]
+        set y [expr {round([mean [lmap item $group {lindex $item 1}]])}]
+        set name [new_name $kind]
+        set inst [new_clock_cell $master $name $x $y]
+        set net [new_clock_net ${name}_net]
+        [$inst findITerm X] connect $net
+        foreach item $group { connect_load $net $x $y $item }
+        lappend items [pin_item [$inst findITerm A]]
+    }
+    return $items
+}
+
+# One level up: each channel with several items is clustered within
+# itself, a channel's single top moves to its mouth, and the open area
+# is clustered with the tops that have joined it.
+proc next_level {items} {
+    set result {}
+    set open {}
+    dict for {zone members} [by_channel $items] {
+        if {$zone eq ""} {
+            lappend open {*}$members
+        } elseif {[llength $members] == 1} {
+            lappend open [to_mouth [lindex $members 0]]
+        } else {
+            lappend result {*}[drive_groups [cluster $members $::leaf_size] $::tree_buffer ${::tree_prefix}_level]
+        }
+    }
+    if {[llength $open] > 1} {
+        lappend result {*}[drive_groups [cluster $open $::leaf_size] $::tree_buffer ${::tree_prefix}_level]
+    } else {
+        lappend result {*}$open
+    }
+    return $result
+}
+
+# ================================================================
+# Tree construction
+# ================================================================
+# Leaves drive at most leaf_size registers. Leaves at the decision
+# loop, the register file and the formatter drive at most six, so
+# that flops added by an ECO can join them.
+proc small_unit {iterm} {
+    foreach unit $::small_leaf_units {
+        if {[string match $unit.* [[$iterm getInst] getName]]} { return 1 }
+    }
+    return 0
+}
+
+proc build_leaves {registers} {
+    set pools {}
+    foreach iterm $registers {
+        set item [pin_item $iterm]
+        dict lappend pools [list [small_unit $iterm] [lindex [channel_of {*}[lrange $item 0 1]] 0]] $item
+    }
+    set items {}
+    dict for {key pool} $pools {
+        set limit [expr {[lindex $key 0] ? $::small_leaf_size : $::leaf_size}]
+        lappend items {*}[drive_groups [compact [cluster $pool $limit]] $::leaf_buffer ${::tree_prefix}_leaf]
+    }
+    return $items
+}
+
+proc register_loads {net} {
+    set registers {}
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master getName] eq "sg13g2_slgcp_1"} {
+            lappend gates [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+            lappend registers $iterm
+        } else {
+            error "unexpected clock load [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    list $registers $gates
+}
+
+# Below a clock gate: leaves, levels up to the fanout limit, and one
+# buffer beside the gate, which then drives a short light net. Returns
+# the number of buffer levels.
+proc build_gated {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    lassign [register_loads $net] registers gates
+    if {[llength $gates]} { error "clock gate [$gate getName] drives another clock gate" }
+    set items [build_leaves $registers]
+    set depth 1
+    while {[llength $items] > $::leaf_size} {
+        set items [next_level $items]
+        incr depth
+    }
+    lassign [$gate getLocation] x y
+    set name [new_name ${::tree_prefix}_gate_driver]
+    set driver [new_clock_cell $::tree_buffer $name $x $y]
+    [$driver findITerm A] connect $net
+    set driven [new_clock_net ${name}_net]
+    [$driver findITerm X] connect $driven
+    foreach item $items { connect_load $driven $x $y $item }
+    return [expr {$depth + 1}]
+}
+
+# The registers on the clock port get leaves and levels of at most
+# leaf_size loads. A clock gate joins the level whose depth matches its
+# own subtree plus the gate itself, counted as gate_levels buffer
+# levels. The single top buffer is fed from a root buffer at the port.
+proc build_tree {clock} {
+    set block [ord::get_db_block]
+    set ::tree_prefix $clock
+    set port [$block findBTerm $clock]
+    set port_net [$port getNet]
+    lassign [register_loads $port_net] registers gates
+
+    set joining {}
+    foreach gate $gates {
+        set level [expr {[build_gated $gate] + $::gate_levels}]
+        dict lappend joining $level [pin_item [$gate findITerm CLK]]
+    }
+    foreach iterm $registers { $iterm disconnect }
+    foreach gate $gates { [$gate findITerm CLK] disconnect }
+
+    set items [build_leaves $registers]
+    set depth 1
+    while {1} {
+        foreach level [dict keys $joining] {
+            if {$level <= $depth} {
+                lappend items {*}[dict get $joining $level]
+                dict unset joining $level
+            }
+        }
+        if {[llength $items] <= 1 && ![dict size $joining]} break
+        if {[llength $items] > 1} { set items [next_level $items] }
+        incr depth
+    }
+
+    set box [$port getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set root [new_clock_cell $::clock_root_buffer ${clock}_root $x $y]
+    [$root findITerm A] connect $port_net
+    set net [new_clock_net ${clock}_root_net]
+    [$root findITerm X] connect $net
+    connect_load $net $x $y [lindex $items 0]
+    puts [format "%s tree: %d registers, %d clock gates, %d levels" $clock [llength $registers] [llength $gates] $depth]
+    return $root
+}
+
+# ================================================================
+# Clock gate clones
+# ================================================================
+# A gate whose registers spread wider than a span gets a clone for each
+# local group, found by halving the group along its longer side, so that
+# every gated subtree stays short.
+proc split_sinks {sinks span} {
+    lassign [item_box $sinks] x0 y0 x1 y1
+    if {max($x1 - $x0, $y1 - $y0) <= $span || [llength $sinks] < 2} { return [list $sinks] }
+    set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span] [split_sinks [lrange $sorted $half end] $span]
+}
+
+set clones 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set output [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} { lappend sinks [pin_item $iterm] }
+    }
+    if {![llength $sinks]} continue
+    set index 0
+    foreach group [split_sinks $sinks [expr {round($gate_span * $dbu)}]] {
+        lassign [item_box $group] x0 y0 x1 y1
+        lassign [free_point [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] x y
+        if {$index == 0} {
+            $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        } else {
+            set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone_$index]
+            set clone_net [new_clock_net [$output getName]_clone_$index]
+            foreach pin {CLK GATE SCE} { [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+            [$clone findITerm GCLK] connect $clone_net
+            $clone setLocation [expr {round($x)}] [expr {round($y)}]
+            $clone setPlacementStatus PLACED
+            foreach item $group {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect $clone_net
+            }
+            incr clones
+        }
+        incr index
+    }
+}
+puts "added $clones clock gate clones"
 
 # ================================================================
 # SRAM clock pins
@@ -62,55 +435,134 @@ foreach inst [$block getInsts] {
 }
 
 # ================================================================
-# Register tree
+# Register trees
 # ================================================================
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size $leaf_size -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -balance_levels -apply_ndr none
-
-# Leaves at the decision loop, the register file and the formatter drive
-# at most six sinks, so that flops added by an ECO can join them. A
-# larger leaf is split by a twin of its buffer on the same parent net.
-set split 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-    set sinks {}
-    set small 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lappend sinks $iterm
-        foreach unit $small_leaf_units {
-            if {[string match $unit.* [[$iterm getInst] getName]]} { set small 1 }
-        }
-    }
-    if {!$small || [llength $sinks] <= $small_leaf_size} continue
-    set buffer [$driver getInst]
-    set moved [lrange [lsort -integer -index 0 [lmap iterm $sinks {
-        list [lindex [[$iterm getInst] getLocation] 0] $iterm}]] [expr {[llength $sinks] / 2}] end]
-    set twin [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_twin]
-    set twin_net [odb::dbNet_create $block [$net getName]_twin]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect [[$buffer findITerm A] getNet]
-    [$twin findITerm X] connect $twin_net
-    lassign [[[lindex $moved 0 1] getInst] getLocation] x y
-    $twin setLocation $x $y
-    $twin setPlacementStatus PLACED
-    foreach item $moved {
-        set iterm [lindex $item 1]
-        $iterm disconnect
-        $iterm connect $twin_net
-    }
-    incr split
-}
-puts "split $split leaves of more than $small_leaf_size sinks"
+set roots {}
+foreach clock {clk hclk} { lappend roots $clock [build_tree $clock] }
+detailed_placement
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set register_latency [mean_clock_arrival clk slow]
-set target [expr {$register_latency - $sram_clock_lead}]
-puts [format "register latency %.3f ns, SRAM clock target %.3f ns" $register_latency $target]
+unset_clock_latency [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "lib_pin_name == A_CLK"]
+
+# ================================================================
+# Balancing
+# ================================================================
+# Register clock arrival at the slow corner, by instance name.
+proc register_arrivals {} {
+    estimate_parasitics -placement
+    set arrivals {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        dict for {pin corners} $pins {
+            dict set arrivals [[sta::sta_to_db_pin $pin] getInst] [sta::time_sta_ui [dict get $corners slow]]
+        }
+    }
+    return $arrivals
+}
+
+proc clock_children {inst} {
+    set children {}
+    foreach iterm [[[output_of $inst] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} { lappend children [$iterm getInst] }
+    }
+    return $children
+}
+
+# The arrival that a subtree settles at once every branch below it has
+# been padded up to its latest sibling. A leaf counts with the mean of
+# its registers, so that one far register does not delay the tree.
+proc settled_arrival {inst arrivals} {
+    set latest -1e9
+    set registers {}
+    foreach child [clock_children $inst] {
+        if {[dict exists $arrivals $child]} {
+            lappend registers [dict get $arrivals $child]
+        } else {
+            set latest [expr {max($latest, [settled_arrival $child $arrivals])}]
+        }
+    }
+    if {[llength $registers]} { set latest [expr {max($latest, [mean $registers])}] }
+    dict set ::settled $inst $latest
+    return $latest
+}
+
+# Delay cells in front of loads that arrive early, the larger ones
+# first, placed at the first load.
+proc pad_loads {iterms delay} {
+    global pad_cells
+    set net [[lindex $iterms 0] getNet]
+    set box [[lindex $iterms 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set added 0
+    set fine [lindex $pad_cells end]
+    foreach {master step} $pad_cells {
+        while {$delay > $step - 0.5 * $fine} {
+            set name [new_name clock_pad]
+            set pad [new_clock_cell $master $name $x $y]
+            [$pad findITerm A] connect $net
+            set net [new_clock_net ${name}_net]
+            [$pad findITerm X] connect $net
+            set delay [expr {$delay - $step}]
+            incr added
+        }
+    }
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $added
+}
+
+# Each branch that settles earlier than its latest sibling by more than
+# the tolerance is padded by the difference. Two rounds take up what the
+# estimated steps of the delay cells left.
+proc balance_tree {root} {
+    set padded 0
+    set ::settled {}
+    set arrivals [register_arrivals]
+    settled_arrival $root $arrivals
+    set nodes [list $root]
+    while {[llength $nodes]} {
+        set next {}
+        foreach node $nodes {
+            set target [dict get $::settled $node]
+            foreach child [clock_children $node] {
+                if {[dict exists $arrivals $child]} continue
+                set early [expr {$target - [dict get $::settled $child]}]
+                if {$early > $::pad_tolerance} { incr padded [pad_loads [list [input_of $child]] $early] }
+                lappend next $child
+            }
+        }
+        set nodes $next
+    }
+    return $padded
+}
+
+foreach round {1 2} {
+    set padded 0
+    foreach {clock root} $roots { incr padded [balance_tree $root] }
+    puts "balancing round $round: $padded delay cells"
+    detailed_placement
+}
+
+# Register latency at both corners, for the log and the stage report.
+proc latency_summary {} {
+    estimate_parasitics -placement
+    set lines {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        foreach corner {slow fast} {
+            set values [lsort -real [lmap {pin corners} $pins {sta::time_sta_ui [dict get $corners $corner]}]]
+            set average [mean $values]
+            set outside 0
+            foreach value $values { if {abs($value - $average) > $::latency_window} { incr outside } }
+            lappend lines [format "%-5s %-5s registers %5d latency min %.3f mean %.3f max %.3f ns, %d beyond %.2f ns of the mean" \
+                               $clock $corner [llength $values] [lindex $values 0] $average [lindex $values end] \
+                               $outside $::latency_window]
+        }
+    }
+    return $lines
+}
+puts [join [latency_summary] \n]
 
 # ================================================================
 # SRAM clock branch
@@ -118,6 +570,30 @@ puts [format "register latency %.3f ns, SRAM clock target %.3f ns" $register_lat
 # A trunk runs north along the corridor from the clock pin. At each
 # channel height a run goes out to the pair of SRAMs facing the channel,
 # and one more reaches the decision memory at the north end.
+proc sram_arrival {iterm} {
+    sta::worst_slack_cmd max
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [sta::time_sta_ui [dict get $times clk slow]]
+}
+
+proc buffer_run {net kind from to} {
+    global sram_branch_buffer sram_branch_step dbu
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {max(1, int(ceil($length / $sram_branch_step)))}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set name [new_name $kind]
+        set inst [new_clock_cell $sram_branch_buffer $name [expr {($x0 + ($x1 - $x0) * $index / double($count)) * $dbu}] \
+                      [expr {($y0 + ($y1 - $y0) * $index / double($count)) * $dbu}]]
+        [$inst findITerm A] connect $net
+        set net [new_clock_net ${name}_net]
+        [$inst findITerm X] connect $net
+    }
+    return $net
+}
+
 set clock_port [$block findBTerm clk]
 set port_box   [$clock_port getBBox]
 set trunk_x    [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
@@ -136,44 +612,60 @@ foreach iterm $sram_pins {
     dict lappend endpoints [list $x $y] $iterm
 }
 
-set trunk [new_buffer $clock_root_buffer sram_clock_root [$clock_port getNet] $trunk_x $trunk_y]
+set sram_root [new_clock_cell $sram_branch_buffer sram_clock_root [expr {$trunk_x * $dbu}] [expr {$trunk_y * $dbu}]]
+[$sram_root findITerm A] connect [$clock_port getNet]
+set trunk [new_clock_net sram_clock_root_net]
+[$sram_root findITerm X] connect $trunk
 set height $trunk_y
 set taps {}
 dict for {point pins} $endpoints { dict lappend taps [lindex $point 1] $point }
-set branch 0
 foreach y [lsort -real [dict keys $taps]] {
-    set trunk [buffer_run $trunk sram_clock_trunk_$branch [list $trunk_x $height] [list $trunk_x $y]]
+    set trunk [buffer_run $trunk sram_clock_trunk [list $trunk_x $height] [list $trunk_x $y]]
     set height $y
     foreach point [dict get $taps $y] {
-        set net [buffer_run $trunk sram_clock_branch_$branch [list $trunk_x $y] $point]
+        set net [buffer_run $trunk sram_clock_branch [list $trunk_x $y] $point]
         foreach iterm [dict get $endpoints $point] { $iterm connect $net }
-        dict set branch_nets $point $net
-        incr branch
     }
 }
 detailed_placement
 
+# The farthest run sets the register latency. Where the balanced
+# register tree would arrive less than the lead after it, delay cells
+# at the register root make up the difference, and the other runs are
+# padded to the same target.
+estimate_parasitics -placement
+set latest_sram [tcl::mathfunc::max {*}[lmap iterm $sram_pins {sram_arrival $iterm}]]
+set register_latency [mean_clock_arrival clk slow]
+set short [expr {$latest_sram + $sram_clock_lead - $register_latency}]
+if {$short > $pad_tolerance} {
+    set root_load [lindex [clock_children [dict get $roots clk]] 0]
+    puts [format "register root delayed by %.3f ns, %d delay cells" $short [pad_loads [list [input_of $root_load]] $short]]
+    detailed_placement
+    estimate_parasitics -placement
+    set register_latency [mean_clock_arrival clk slow]
+}
+set sram_target [expr {$register_latency - $sram_clock_lead}]
+puts [format "register latency %.3f ns, SRAM clock target %.3f ns" $register_latency $sram_target]
+
 # Runs that arrive early are padded with delay cells at their ends.
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set padded 0
-    dict for {point net} $branch_nets {
-        set iterm [lindex [dict get $endpoints $point] 0]
-        set arrival [clock_arrival $iterm]
-        if {$arrival < $target - 0.1} {
-            incr padded
-            insert_buffer -buffer_cell $sram_delay_cell -net [$net getName] \
-                -buffer_name sram_clock_delay_${round}_$padded
-        }
+    dict for {point pins} $endpoints {
+        set early [expr {$sram_target - [sram_arrival [lindex $pins 0]]}]
+        if {$early > $pad_tolerance} { incr padded [pad_loads $pins $early] }
     }
     if {!$padded} break
     detailed_placement
 }
 estimate_parasitics -placement
+set sram_report {}
 foreach iterm $sram_pins {
-    puts [format "SRAM clock %-40s %.3f ns, %.3f ns ahead of the registers" [[$iterm getInst] getName] \
-              [clock_arrival $iterm] [expr {$register_latency - [clock_arrival $iterm]}]]
+    set arrival [sram_arrival $iterm]
+    lappend sram_report [format "SRAM clock %-40s %.3f ns, %.3f ns ahead of the register mean" \
+                             [[$iterm getInst] getName] $arrival [expr {$register_latency - $arrival}]]
 }
+puts [join $sram_report \n]
 
 # ================================================================
 # Post-tree repair
@@ -182,16 +674,54 @@ foreach iterm $sram_pins {
 # has been built.
 set ::clock_tree_built 1
 read_constraints
+unset_clock_latency [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "lib_pin_name == A_CLK"]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 connect_supplies
+
+# ================================================================
+# Checks and reports
+# ================================================================
+# No clock cell drives more than leaf_size loads, and none in the units
+# that keep room for ECO flops more than small_leaf_size registers.
+proc leaf_sizes {} {
+    set sizes {}
+    set faults 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+        set registers [lmap iterm $loads { if {[[$iterm getInst] findITerm SCD] eq "NULL"} continue; set iterm }]
+        set small [llength [lmap iterm $registers { if {![small_unit $iterm]} continue; set iterm }]]
+        if {[llength $registers]} { dict incr sizes [llength $registers] }
+        if {[llength $loads] > $::leaf_size || ($small && [llength $registers] > $::small_leaf_size)} {
+            puts "clock net [$net getName] drives [llength $loads] loads"
+            incr faults
+        }
+    }
+    if {$faults} { error "$faults clock nets over their load limit" }
+    return $sizes
+}
 
 check_placement -verbose
 check_constrained
 check_supplies
-report_clock_skew
+set sizes [leaf_sizes]
 report_stage 4_cts
+
+set handle [open $reports/4_cts.txt a]
+puts $handle "\nclock gate clones $clones"
+puts $handle "leaf sizes (registers: leaves) [lsort -integer -stride 2 -index 0 $sizes]"
+puts $handle [join [latency_summary] \n]
+puts $handle [join $sram_report \n]
+set counts {}
+foreach inst [$block getInsts] {
+    regexp {^(clk|hclk|sram_clock|clock)_([a-z]+)} [$inst getName] -> group kind
+    if {[info exists kind]} { dict incr counts "$group $kind [[$inst getMaster] getName]"; unset kind }
+}
+dict for {key count} $counts { puts $handle "clock cells $key $count" }
+close $handle
 write_db $build_dir/4_cts.odb

@@ -39,9 +39,10 @@ empty = [cell.name for cell in layout.each_cell()
 if empty:
     sys.exit("cells without layout: " + " ".join(sorted(empty)[:20]))
 
-for cell in list(layout.each_cell()):
-    if cell.cell_index() != top.cell_index() and cell.parent_cells() == 0 and cell.child_cells() == 0 and cell.is_empty():
-        cell.delete()
+# Library cells that the design does not use are dropped.
+for cell in layout.top_cells():
+    if cell.cell_index() != top.cell_index():
+        layout.prune_cell(cell.cell_index(), -1)
 
 layout.write(gds_file)
 print(f"wrote {gds_file} with top cell {top.name}")

@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------
-# route.tcl  Global route, antennas, fill and detailed route
+# route.tcl  Global route, repair, antennas, detailed route and fill
 # ----------------------------------------------------------------
 
 source flow/common.tcl
+source flow/routing.tcl
 load_checkpoint 4_cts
 set ::clock_tree_built 1
 read_constraints
@@ -18,28 +19,30 @@ estimate_parasitics -global_routing
 report_stage 5_1_global_route
 
 # ================================================================
-# Antennas
+# Repair on global routes
+# ================================================================
+# Slew, load, setup and hold are repaired at both corners on the global
+# routes. Only the nets that legalization then touches are routed again.
+repair_all
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_stage 5_1_repaired
+
+# ================================================================
+# Antennas and detailed route
 # ================================================================
 repair_antennas -iterations 5 -ratio_margin 20
 detailed_placement
 check_placement -verbose
+route_details
 
 # ================================================================
 # Fill
 # ================================================================
-# Filler goes in before detailed routing, where it routes clean. The
-# kit's decap cells are left out.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fillers
 connect_supplies
+check_placement -verbose
+write_db $build_dir/5_1_route.odb
 
-# ================================================================
-# Detailed route
-# ================================================================
-lassign [split $route_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $reports/antenna.rpt
-
-estimate_parasitics -global_routing
-report_stage 5_route
-write_db $build_dir/5_route.odb

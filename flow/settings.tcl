@@ -89,20 +89,35 @@ set scan_enable_port     scan_en
 # ================================================================
 # Clock tree
 # ================================================================
-set clock_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer    sg13g2_buf_16
+set tree_buffer          sg13g2_buf_16
+set leaf_buffer          sg13g2_buf_8
+set clock_buffer_step    400.0
 set leaf_size            8
 set small_leaf_size      6
 set small_leaf_units     {u_slicer u_register_file u_output_formatter}
+set leaf_span            120.0
+set gate_span            250.0
+set gate_levels          2
+set pad_cells            {sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_2 0.10}
+set pad_tolerance        0.08
+set latency_window       0.45
 set sram_clock_lead      1.0
-set sram_branch_buffer   sg13g2_buf_8
-set sram_branch_step     250.0
-set sram_delay_cell      sg13g2_dlygate4sd1_1
-set hold_margin          0.05
+set sram_branch_buffer   sg13g2_buf_16
+set sram_branch_step     500.0
+
+# ================================================================
+# Repair
+# ================================================================
+set slew_margin          20
+set cap_margin           20
+set hold_margin          0.1
 
 # ================================================================
 # Routing
 # ================================================================
 set route_layers         Metal2-Metal5
 set clock_layers         Metal3-Metal5
-set layer_adjustment     {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustment     {Metal2 0.25 Metal3 0.25 Metal4 0.05 Metal5 0.05}
+set rcx_rules            $platform_dir/IHP_rcx_patterns.rules
+set spef_cap_scale       {slow 1.12 fast 0.88}

@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------
+# routing.tcl  Repair, detailed route and extraction of both stages
+# ----------------------------------------------------------------
+
+# The kit's decap cells are left out of the filler.
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Hold buffers go in after setup repair and are checked for slew and
+# load once more.
+proc repair_all {} {
+    global slew_margin cap_margin hold_margin
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+    repair_timing -hold -hold_margin $hold_margin
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
+
+# Detailed route, then diodes for the nets that still break the antenna
+# rule, each round followed by the router on the touched nets.
+proc route_details {} {
+    global reports
+    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+    for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
+        repair_antennas
+        detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+    }
+    if {[check_antennas -report_file $reports/antenna.rpt]} { error "nets still break the antenna rule" }
+}
+
+# Extraction runs in a session of its own, since it drops the router's
+# patches from the database in memory. Each corner reads the nominal
+# extraction with its capacitance scaled by the kit's corner spread.
+proc read_extraction {database} {
+    global build_dir corner_names spef_cap_scale thread_count
+    set ::env(ROUTED) $database
+    set ::env(SPEF) $build_dir/5_route.spef
+    exec openroad -exit -no_init -threads $thread_count flow/extract.tcl >@ stdout 2>@ stderr
+    set handle [open $build_dir/5_route.spef]
+    set nominal [read $handle]
+    close $handle
+    foreach corner $corner_names {
+        regsub -line {^\*C_UNIT .*$} $nominal "*C_UNIT [dict get $spef_cap_scale $corner] PF" scaled
+        set handle [open $build_dir/5_route_$corner.spef w]
+        puts -nonewline $handle $scaled
+        close $handle
+        read_spef -corner $corner $build_dir/5_route_$corner.spef
+    }
+}

@@ -139,7 +139,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.stamp
 # ================================================================
 # One session a corner, so that each timing model holds only its own
 # corner's delays.
-VIEWS_INPUTS := flow/views.tcl flow/settings.tcl constraints/func.sdc $(BUILD_DIR)/6_final.odb
+VIEWS_INPUTS := flow/views.tcl flow/settings.tcl constraints/func.sdc $(BUILD_DIR)/6_final.gds
 
 views: $(BUILD_DIR)/views/$(DESIGN).lef
 

@@ -388,10 +388,23 @@ repaired with delay cells in the channels, budgeted at up to 1,000 cells.
 ===========
 
 The die is a 3:2 rectangle at 46% utilization, counting standard cells and
-macros over the core. The macros take 1.951 mm2. The cells are estimated at
-0.92 mm2 as routed, so the core is about 6.2 mm2 and the first die about
-3,060 x 2,040 um. The outline is derived again from the routed cell area of the
-first full pass and then fixed.
+macros over the core. The macros take 1.951 mm2. The cells were estimated at
+0.92 mm2 as routed, which gave a first die of 3,060 x 2,040 um.
+
+The outline was derived again from the first full pass (run R08), whose
+routed cells take 0.866 mm2. With the macros they fill 45.92% of the first
+die's core, and a 3:2 core at exactly 46% would be only 0.17% smaller, so the
+first die is fixed as the outline at RTL freeze. The outline is given in the
+table below.
+
+==============  ==========================  ==============
+Item            Size                        Area
+==============  ==========================  ==============
+die             3,060 x 2,040 um            6.242 mm2
+core            3,039.84 x 2,018.52 um      6.136 mm2
+core margins    10.08 um east and west,
+                11.34 um north and south
+==============  ==========================  ==============
 
 Buffer A stands along the west edge and buffer B along the east edge, each as
 three pairs of macros stacked from the north edge. In each pair the upper macro

@@ -1,0 +1,150 @@
+.. ----------------------------------------------------------------
+.. integration.rst  Integration notes for the ICI canceller block
+.. ----------------------------------------------------------------
+
+===============================
+ICI Canceller Integration Notes
+===============================
+
+1 Block
+=======
+
+``ici_canceller`` is a hard block of the demodulator in IHP SG13G2. It is
+implemented flat, with 13 RM_IHPSG13_1P_512x64_c2_bm_bist macros inside, and
+its top cell in the GDS has the same name. The views handed over are listed
+below. Each is built by ``make`` from the repository.
+
+==================  ==========================================  ==================
+View                Contents                                    Make target
+==================  ==========================================  ==================
+GDS                 layout with the kit's cell and SRAM layouts ``final``
+netlist             Verilog of the routed design, scan inserted ``final``
+DEF                 routed design                               ``final``
+LEF                 abstract with pins and obstructions         ``views``
+Liberty             timing model at the slow and fast corners   ``views``
+SPEF                parasitics at the slow and fast corners     ``views``
+SDC                 ``constraints/func.sdc``, ``shift.sdc``     committed
+pin order           ``flow/pins/south.order``, ``west.order``   committed
+==================  ==========================================  ==================
+
+2 Outline and Pins
+==================
+
+2.1 Outline
+-----------
+
+The outline is fixed at RTL freeze as a die of 3,060 x 2,040 um with the core
+at (10.08, 11.34) to (3,049.92, 2,029.86) um. The standard cells of the routed
+design and the macros fill about 46% of the core. The derivation is given in
+section 7 of the specification. Every pin lies on the die edge, and the
+block has no obstruction outside the die.
+
+2.2 Pin Order
+-------------
+
+The pin order is frozen in two committed files, one for each edge, which the
+flow reads by name. Every port is listed exactly once. No pin is placed on the
+north or east edge. The edges are summarized in the table below.
+
+=======  ==========  ==============  ======================  ==========================================
+Edge     Layer       Pitch           Direction of the file   Ports
+=======  ==========  ==============  ======================  ==========================================
+south    Metal2      10.08 um        west to east            ``bin_*``, ``clk``, ``rst_n``, ``sym_*``
+west     Metal3      3.36 um         south to north          ``scan_*``, ``irq``, ``ahb_*``, ``hclk``
+=======  ==========  ==============  ======================  ==========================================
+
+The south edge follows the demodulator spine. The bin input comes from the
+west, with ``bin_data[63]`` westmost, then ``bin_valid`` and ``bin_ready``.
+``clk`` stands at the centre of the edge, followed by ``rst_n``. The soft-symbol
+output leaves towards the east, with ``sym_ready`` and ``sym_valid`` first and
+then ``sym_data[0]`` to ``sym_data[37]``. Pin positions are counted from
+``clk`` at the edge's centre, so the order and pitch fix every position once
+the outline is fixed.
+
+The west edge starts 30.24 um from the south-west corner with the scan
+ports, then ``irq``, the AHB read data and responses, ``hclk``, ``ahb_hresetn``
+and the address-phase inputs, and ends with the write data.
+
+3 Power
+=======
+
+The block has one supply, VDD, and one ground, VSS. Its supply pins are the
+TopMetal1 straps, 3.2 um wide, running north to south at a pitch of 100.8 um
+from 25.2 um, alternating VDD and VSS. Below them the grid has Metal5 straps
+east to west and Metal1 follow pins. TopMetal2 carries nothing of the block and
+is free for the chip.
+
+The block's static IR drop is computed with feed points where the chip's
+TopMetal2 straps cross the block's TopMetal1 straps, assumed every 200 um, with
+VDD at y = 100 + 200k um and VSS at y = 200 + 200k um. The block holds its own
+drop to 3% of the supply on each rail. The drop of the chip's grid up to those
+points adds to the block's, so the chip must budget its share from the rest of
+its own limit.
+
+4 Clocks and Resets
+===================
+
+``clk`` enters at the centre of the south edge and ``hclk`` on the west edge
+near the south-west corner. The two clocks are asynchronous. The clock tree
+is inside the block, and the timing model gives the insertion delay from each
+clock pin to the registers. The SRAM clock pins are driven by a branch of
+their own that arrives about 1.0 ns ahead of the registers at the slow corner.
+This branch is internal and needs nothing from the chip.
+
+``rst_n`` is asynchronous and is synchronized inside the block. It must stay
+low for at least four ``hclk`` cycles (66.7 ns). ``ahb_hresetn`` must be
+deasserted synchronously with ``hclk``, as AMBA requires, and must stay low
+for at least four ``hclk`` cycles.
+
+5 Timing at the Ports
+=====================
+
+The block meets the budgets below at the slow corner with 5% OCV. Each budget
+counts from the mean clock arrival at the block's registers, which the timing
+model carries, and assumes the driver and load shown.
+
+====================  ==============  ========  ========  ============  ======
+Ports                 Mode            Input     Output    Driver        Load
+====================  ==============  ========  ========  ============  ======
+``bin_*``             func            4.1 ns    4.1 ns    sg13g2_buf_4  50 fF
+``sym_*``             func            3.3 ns    3.3 ns    sg13g2_buf_4  20 fF
+``ahb_*``, ``irq``    func            8.3 ns    7.5 ns    sg13g2_buf_4  30 fF
+``scan_*``            func, shift     25%       25%       sg13g2_buf_4  30 fF
+other ports           shift           10 ns     10 ns     sg13g2_buf_4  30 fF
+====================  ==============  ========  ========  ============  ======
+
+Every output is driven by a flop within 100 um of its pin. ``sym_ready``
+enables the output register directly, and the AHB address phase decides
+``ahb_hreadyout`` and ``ahb_hresp`` for the next cycle.
+
+6 Scan
+======
+
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains
+0 to 6 are on ``clk`` and balanced by length, and chain 7 is on ``hclk``, so no
+chain crosses a clock. In test, ``scan_mode`` is held at 1, which bypasses the
+core reset synchronizer, and ``scan_en`` at 1 opens every clock gate and shifts
+the chains. Both clocks then run at 25 MHz. In operation ``scan_mode`` must be
+held at 0.
+
+7 Frozen Items
+==============
+
+The RTL, the outline and the pin order are frozen. The RTL is frozen as it
+stands after the bank inputs were registered in their channels, which was the
+last change that a sign-off report called for. From then on, a change to the
+RTL needs a reason from a report, a review or a failing test, and its commit
+names that reason. A functional change after netlist freeze is made as an ECO
+on the routed database, and leaves the macros, pins, grid and clock tree as
+they are.
+
+The frozen items are listed below.
+
+==============  ============================================  ==============================
+Item            Frozen as                                     Changed only by
+==============  ============================================  ==============================
+RTL             ``rtl/``, with Q = 1                          a change with a named reason
+outline         die 3,060 x 2,040 um, core as in section 2.1  none
+south pins      ``flow/pins/south.order``, 10.08 um pitch     none
+west pins       ``flow/pins/west.order``, 3.36 um pitch       none
+==============  ============================================  ==============================

@@ -24,6 +24,7 @@ R05    -          clock tree (trial)          -2.185       -693          -1.185 
 R06    3aedc8a    detailed placement, Q = 1   +0.125       0.0           +0.090      -           -          748,609      r06-kept-adders
 R07    3aedc8a    GDS (trial, three trees)    -2.051       -18.3         -0.231      0           -          908,420      r07-first-routing
 R08    3a4fed9    GDS, whole sign-off run     -1.343       -5.96         -0.008      0           444,780    866,418      r08-first-full-signoff
+R09    a678633    GDS, whole sign-off run     -0.027       -0.094        +0.115      0           0          872,512      r09-second-full-signoff
 =====  =========  ==========================  ===========  ============  ==========  ==========  =========  ===========  ==============
 
 From R07 on, the timing figures are sign-off's, on extracted parasitics with

@@ -8,54 +8,61 @@ side by maximum ratio, slices per hierarchical layer and runs two
 decision-feedback passes. Thirteen 512 x 64 SRAMs hold two ping-pong symbol
 buffers and the decisions. Q is 1, chosen at the first synthesis.
 
-The design is **not signed off**. The specification, reference model, RTL,
-testbench, constraints and the flow through detailed placement are in place and
-pass CI. Clock tree, routing, GDS and the full sign-off run are open.
+The design is **not signed off**. It has been taken to GDS at full size, and the
+whole sign-off run on that layout leaves the misses listed in
+`signoff/pending`. The RTL, the outline and the pin order are frozen.
 
-![placed layout, cells in blue and SRAMs in gold](runs/layout.png)
+![routed layout, cells in blue and SRAMs in gold](runs/layout.png)
 
 ## Targets and results
 
 The table gives each target against the measured figure. Every figure comes
-from commit 3aedc8a, run R06 (`make ci` in a clean clone), unless the source
-column says otherwise. Placement timing is at the slow corner (1.08 V, 125 C)
-in `func`, with 5% OCV, 0.25 ns setup uncertainty, ideal clocks and placement
-parasitics.
+from run R09, the whole `signoff run` on the layout built by `make final` from
+commit a678633, unless the source column says otherwise. Timing is at the slow
+corner (1.08 V, 125 C) in `func`, with 5% OCV and extracted parasitics; hold
+is the worst over both modes and all three corners.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | core clock | 8.203 ns | 8.203 ns constrained | `constraints/func.sdc` |
-| setup WNS after placement | within 5% of the period (-0.41 ns) | +0.125 ns with the SRAM clock's planned 1.0 ns lead; -0.850 ns without it, on SRAM read captures only, which depend on that lead | R06 |
-| decision-loop slack reserve | 0.5 ns | 1.317 ns (loop cycle A) | R06 |
-| latency, last bin to last soft symbol | at most 18,000 cycles | 16,891 cycles | bench run `workload` |
-| cycles a carrier in pass 3 | at most 2.0 | 2.0 | bench run `workload` |
-| utilization | 46% as routed | 44.00% placed (routed figure open) | R06 |
-| logic cells after synthesis | about 32,000 | 35,598 at Q = 1 | R06 |
-| outline | 3:2 | 3,060 x 2,040 um (fixed at RTL freeze, open) | R06 |
-| scan chains | 8, seven on `clk` balanced, one on `hclk` | 7 x 797 to 798 on `clk`, 79 on `hclk` | R06 |
-| static IR drop | 3% per rail | not run | |
-| setup and hold at every corner, routed | no violation | not run | |
-| DRC and LVS | no violation | not run | |
+| setup slack | at least 0 | -0.027 ns on 4 of 19,442 endpoints (`scan_en` to cloned clock gates), listed | R09 |
+| hold slack | at least 0 | +0.115 ns | R09 |
+| slew and capacitance | Liberty and SDC limits | 5 SRAM data pins at 0.609 ns for 0.595 ns, one net at 302.8 fF for 300 fF, listed | R09 |
+| port skew | within 0.5 ns of the register mean | 0.233 ns at slow | R09 |
+| SRAM clock lead at slow | about 1.0 ns | 0.92 to 1.19 ns ahead of the register mean of 2.76 ns | R09, `make check-clocks` |
+| decision-loop slack reserve | 0.5 ns | 1.21 ns in cycle A, 0.87 ns in cycle B | R09 database, sign-off's slow SPEF and `func.sdc` in an own STA session |
+| latency, last bin to last soft symbol | at most 18,000 cycles | 16,892 cycles | R09, bench run `workload` |
+| cycles a carrier in pass 3 | at most 2.0 | 2.0 | R09, bench run `workload` |
+| utilization | 46% as routed | 46.02% | R09, `make check-utilization` |
+| outline | 3:2, fixed at RTL freeze | 3,060 x 2,040 um | R08 |
+| logic cells after synthesis | about 32,000 | 36,048 at Q = 1 | R09 |
+| scan chains | 8, seven on `clk` balanced, one on `hclk` | 7 x 829 to 830 on `clk`, 79 on `hclk`, shifted through | R09, `make check-scan` |
+| static IR drop | 3% per rail | 0.37% VDD, 0.21% VSS | R09 |
+| DRC and LVS | no violation | 0 DRC markers, LVS clean | R09 |
 
 ## Closed and open
 
-Closed: specification, interface description, plan review table (fourteen
-rows), bit-exact reference model with its cases, the RTL of every unit at
-Q = 1, the self-checking testbench (eleven runs; in R06 the sign-off command measured 100% of lines,
-99.66% of branches, 30 of 30 mutants over all modules and 17 of 20 in control
-logic), the constraints of both modes, and the flow through detailed
-placement with the early sign-off checks passing.
+Closed: specification, interface description, integration notes, plan review
+table, bit-exact reference model with its cases, the RTL of every unit at
+Q = 1, the self-checking testbench (eleven runs; 100% of lines, 99.67% of
+branches, 30 of 30 mutants over all modules and 18 of 20 in control logic),
+the constraints of both modes, the flow from synthesis to GDS with its own
+clock tree and a repair stage on the routed database, the hand-off views,
+and the project's own checks of scan shift, utilization and the SRAM clock
+lead. RTL freeze is declared in `doc/integration.rst`.
 
 Open:
 
-* clock tree with the early SRAM branch, routing, GDS and the first full
-  `signoff run`, after which the outline and pin order are frozen;
-* three mutants survive (`tb` has no test that reaches them yet): a restart
-  term of the bin writer's last-bin rule, the SRAM wrapper's read-capture
-  enable, and a bank enable of the symbol buffer;
-* the scan shift simulation through every chain;
+* setup and electrical sign-off of R09 (`signoff/pending`): four `scan_en`
+  paths to cloned clock gates miss by up to 0.027 ns, and five SRAM data pins
+  and one net of the buffer A write data break the slew and load limits by
+  2%; the flow's next pass builds the `scan_en` tree per clock and repairs the
+  write-data nets on extracted routes;
+* two mutants survive in the SRAM wrapper and the decision memory's enable;
+  the test plan gives the reason why neither changes a port, and four
+  survivors of a second draw are not analysed in full;
 * the two functional changes (erasure-gated feedback and output rounding),
-  which follow the routed base design.
+  which follow as ECOs on the routed base design.
 
 ## Layout of the repository
 
@@ -66,7 +73,7 @@ Open:
 | `model/` | bit-exact Python reference model and the case generator |
 | `tests/cases/` | generated cases and the project's deliberately bad inputs |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the pin order |
 | `signoff/` | sign-off configuration and pending items |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, review, verification, integration |
@@ -74,9 +81,18 @@ Open:
 
 ## Tools
 
-The project needs Yosys (with `read_slang`), OpenROAD, KLayout, Verilator,
-Icarus Verilog, Python 3, the IHP SG13G2 PDK under `$PDK_ROOT`, and the
-`signoff` command, which is the project's sign-off.
+The project needs Yosys (with `read_slang`), OpenROAD, KLayout, Magic, Netgen,
+Verilator, Icarus Verilog, Python 3, the IHP SG13G2 PDK under `$PDK_ROOT`, and
+the `signoff` command, which is the project's sign-off.
+
+## Make targets
+
+| Target | Result |
+|---|---|
+| `make final` | synthesis to GDS, with the final database, DEF and netlist |
+| `make views` | abstract (LEF), and a Liberty model and SPEF at the slow and fast corners |
+| `make signoff` | `final`, `views`, the whole `signoff run` and the own checks with their bad inputs |
+| `make ci` | the test command below |
 
 ## Test command
 
@@ -88,4 +104,4 @@ check of the control outputs and its bad input, the flow through detailed
 placement (which stops on an unconstrained endpoint, an unmatched constraint,
 an illegal macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan check with its bad input. It takes about
-20 minutes on eight threads.
+10 to 20 minutes on eight threads.

@@ -65,9 +65,11 @@ proc new_clock_cell {master name x y} {
     return $inst
 }
 
+set tree_net_type CLOCK
+
 proc new_clock_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
-    $net setSigType CLOCK
+    $net setSigType $::tree_net_type
     return $net
 }
 
@@ -666,6 +668,85 @@ foreach iterm $sram_pins {
                              [[$iterm getInst] getName] $arrival [expr {$register_latency - $arrival}]]
 }
 puts [join $sram_report \n]
+
+# ================================================================
+# Scan enable tree
+# ================================================================
+# scan_en reaches every scan flop and clock gate and is timed in func,
+# where a gate's enable must settle before the gate's early clock. The
+# buffers that repair strung on it during placement, over twenty deep,
+# give way to a tree built as the register tree is, with leaves of at
+# most leaf_size pins and no balancing.
+proc buffered_loads {net} {
+    set loads {}
+    set buffers {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend nets [[$inst findITerm X] getNet]
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    list $loads $buffers
+}
+
+set scan_leaf_buffer sg13g2_buf_2
+set scan_tree_buffer sg13g2_buf_8
+set scan_port [$block findBTerm $scan_enable_port]
+lassign [buffered_loads [$scan_port getNet]] loads buffers
+foreach inst $buffers {
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+set tree_net_type SIGNAL
+set clock_tree_buffer $tree_buffer
+set tree_buffer $scan_tree_buffer
+set tree_prefix scan_en
+# Each clock's registers and gates get a tree of their own, so that the
+# hclk registers beside the port are not reached through the middle of
+# the die.
+proc clock_port_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {![llength [$net getBTerms]]} { set net [[input_of [[$net getFirstOutput] getInst]] getNet] }
+    [lindex [$net getBTerms] 0] getName
+}
+
+set pools {}
+foreach iterm $loads {
+    set item [pin_item $iterm]
+    dict lappend pools [list [clock_port_of [$iterm getInst]] [lindex [channel_of {*}[lrange $item 0 1]] 0]] $item
+}
+set tops {}
+foreach clock {clk hclk} {
+    set items {}
+    dict for {key pool} $pools {
+        if {[lindex $key 0] ne $clock} continue
+        lappend items {*}[drive_groups [compact [cluster $pool $leaf_size]] $scan_leaf_buffer scan_en_leaf]
+    }
+    while {[llength $items] > 1} { set items [next_level $items] }
+    lappend tops {*}$items
+}
+set box [$scan_port getBBox]
+set x [expr {([$box xMin] + [$box xMax]) / 2}]
+set y [expr {([$box yMin] + [$box yMax]) / 2}]
+set root [new_clock_cell $scan_tree_buffer scan_en_root $x $y]
+[$root findITerm A] connect [$scan_port getNet]
+set net [new_clock_net scan_en_root_net]
+[$root findITerm X] connect $net
+foreach item $tops { connect_load $net $x $y $item }
+set tree_buffer $clock_tree_buffer
+set tree_net_type CLOCK
+puts "scan_en tree: [llength $loads] pins, [llength $buffers] buffers replaced"
+detailed_placement
 
 # ================================================================
 # Post-tree repair

@@ -27,7 +27,10 @@ report_stage 5_2_extracted
 # The resizer places its buffers on estimates that miss the detours of
 # the channels. A net that breaks a slew limit at SRAM inputs gets a
 # buffer in each channel that it reaches, amid the SRAM pins that face
-# the channel, and a driver over its load limit gets a buffer beside it.
+# the channel, and one beside a weak driver, which would otherwise drive
+# the wire to every channel. A driver over its load limit gets a buffer
+# beside it.
+# Pins named in a report of limit violations at the slow corner
 proc violators {check} {
     sta::redirect_string_begin
     report_check_types $check -violators -corner slow -digits 4
@@ -79,10 +82,18 @@ set weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
 set delay_cells  {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use [concat $weak_buffers $delay_cells]
 global_route -start_incremental
+# SRAM inputs are taken from 0.45 ns at slow, three quarters of their
+# limit, SRAM outputs from 55 fF of their 64 fF and other drivers from
+# 0.27 pF, since the nets are routed again after this.
 set pin_buffers 0
 set slow_nets {}
-foreach iterm [violators -max_slew] {
-    if {[[[$iterm getInst] getMaster] isBlock]} { dict set slow_nets [$iterm getNet] 1 }
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin slew_max] > 0.45} { dict set slow_nets [$iterm getNet] 1 }
+    }
 }
 foreach net [dict keys $slow_nets] {
     set groups {}
@@ -96,8 +107,23 @@ foreach net [dict keys $slow_nets] {
     dict for {key iterms} $groups {
         buffer_loads $net $iterms [mean [lmap iterm $iterms {lindex [pin_point $iterm] 0}]] [lindex $key 1]
     }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {_1$|^sg13g2_sdf} [[[$driver getInst] getMaster] getName]]} {
+        set loads [lmap load [$net getITerms] { if {[$load isOutputSignal]} continue; set load }]
+        buffer_loads $net $loads {*}[pin_point $driver]
+    }
 }
+set heavy {}
+set_max_capacitance 0.055 [current_design]
 foreach iterm [violators -max_capacitance] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { lappend heavy $iterm }
+}
+set_max_capacitance 0.27 [current_design]
+foreach iterm [violators -max_capacitance] {
+    if {[regexp {_1$|^sg13g2_sdf} [[[$iterm getInst] getMaster] getName]]} { lappend heavy $iterm }
+}
+set_max_capacitance 10.0 [current_design]
+foreach iterm $heavy {
     if {![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
     set loads [lmap load [$net getITerms] { if {[$load isOutputSignal]} continue; set load }]

@@ -25,11 +25,14 @@ R06    3aedc8a    detailed placement, Q = 1   +0.125       0.0           +0.090 
 R07    3aedc8a    GDS (trial, three trees)    -2.051       -18.3         -0.231      0           -          908,420      r07-first-routing
 R08    3a4fed9    GDS, whole sign-off run     -1.343       -5.96         -0.008      0           444,780    866,418      r08-first-full-signoff
 R09    a678633    GDS, whole sign-off run     -0.027       -0.094        +0.115      0           0          872,512      r09-second-full-signoff
+R10    -          GDS, whole sign-off run     +0.380       0.0           +0.116      0           0          877,796      r10-third-full-signoff
+R11    -          repair stage, timing only   +0.339       0.0           +0.112      0           -          -            r10-third-full-signoff
 =====  =========  ==========================  ===========  ============  ==========  ==========  =========  ===========  ==============
 
 From R07 on, the timing figures are sign-off's, on extracted parasitics with
 propagated clocks, and hold is the worst of every mode and corner. The DRC
-count of R08 comes from the Metal1 follow pins that crossed the SRAMs.
+count of R08 comes from the Metal1 follow pins that crossed the SRAMs. R10
+was built from the working tree between two commits, as its record states.
 
 R02 ran on a Q = 2 netlist of the RTL before Q was set in the top, and R03 on
 the Q = 1 netlist of the same commit. The hold figure before the tree is for

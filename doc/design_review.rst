@@ -43,7 +43,8 @@ The faults are listed below with their severity and fix.
      - serious
      - The estimate uses 0.92 mm2 as routed, and the outline is derived from
        the routed cell area of the first full pass.
-     - utilization of the routed design, recorded in ``runs/``
+     - utilization of the routed design, recorded in ``runs/`` (R08 45.92%,
+       R10 46.11%)
    * - 3
      - An output FIFO of 8 credits against about 60 cycles from issue to the
        FIFO limits pass 3 to 7.5 cycles a carrier.
@@ -59,7 +60,7 @@ The faults are listed below with their severity and fix.
      - The SRAM clock branch arrives about 1.0 ns early, and up to 1,000 delay
        cells are budgeted in the channels.
      - sign-off hold slack at both corners in both modes, hold-cell count in
-       ``runs/``
+       ``runs/`` (R10 +0.116 ns, 65 hold cells reaching an SRAM pin)
    * - 5
      - A rounding reserve on the FIFO read stage loses its guard and sticky
        bits in synthesis, and round half to even of 2,047.5 wraps to -2,048.

@@ -27,6 +27,7 @@ R08    3a4fed9    GDS, whole sign-off run     -1.343       -5.96         -0.008 
 R09    a678633    GDS, whole sign-off run     -0.027       -0.094        +0.115      0           0          872,512      r09-second-full-signoff
 R10    -          GDS, whole sign-off run     +0.380       0.0           +0.116      0           0          877,796      r10-third-full-signoff
 R11    -          repair stage, timing only   +0.339       0.0           +0.112      0           -          -            r10-third-full-signoff
+R12    cfbadfa    GDS, SIGNOFF PASS           +0.372       0.0           +0.111      0           0          878,257      r12-committed-flow-signoff
 =====  =========  ==========================  ===========  ============  ==========  ==========  =========  ===========  ==============
 
 From R07 on, the timing figures are sign-off's, on extracted parasitics with

@@ -8,39 +8,39 @@ side by maximum ratio, slices per hierarchical layer and runs two
 decision-feedback passes. Thirteen 512 x 64 SRAMs hold two ping-pong symbol
 buffers and the decisions. Q is 1, chosen at the first synthesis.
 
-The design is **not signed off**. It has been taken to GDS at full size, and the
-whole sign-off run on that layout leaves one capacitance item, listed in
-`signoff/pending`. The RTL, the outline and the pin order are frozen.
+The layout that the committed flow builds passes the whole sign-off: run R12
+gave SIGNOFF PASS on it, and the project's own checks pass. The design is not
+yet declared **signed off**, because the `make signoff` run from a clean
+checkout, which rebuilds every stage, has not been run. The RTL, the outline
+and the pin order are frozen.
 
 ![routed layout, cells in blue and SRAMs in gold](runs/layout.png)
 
 ## Targets and results
 
 The table gives each target against the measured figure. Every figure comes
-from run R10, the whole `signoff run` on the layout built by `make final`,
-unless the source column says otherwise. R10 used the flow scripts of commit
-cfbadfa, except an earlier state of the repair stage on the routed database,
-as `runs/r10-third-full-signoff.rst` states. Timing is at the
-slow corner (1.08 V, 125 C) in `func`, with 5% OCV and extracted parasitics;
-hold is the worst over both modes and all three corners.
+from run R12, the whole `signoff run` on the layout built by `make final` from
+commit cfbadfa, unless the source column says otherwise. Timing is at the slow
+corner (1.08 V, 125 C) in `func`, with 5% OCV and extracted parasitics; hold
+is the worst over both modes and all three corners.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | core clock | 8.203 ns | 8.203 ns constrained | `constraints/func.sdc` |
-| setup slack | at least 0 | +0.380 ns | R10 |
-| hold slack | at least 0 | +0.116 ns | R10 |
-| slew and capacitance | Liberty and SDC limits | no slew miss; one SRAM output at 66.69 fF for 64 fF, listed | R10 |
-| port skew | within 0.5 ns of the register mean | 0.244 ns at slow | R10 |
-| SRAM clock lead at slow | about 1.0 ns | 0.95 to 1.14 ns ahead of the register mean of 2.76 ns | R10, `make check-clocks` |
-| decision-loop slack reserve | 0.5 ns | 1.16 ns in cycle A, 0.70 ns in cycle B | R10 database, sign-off's slow SPEF and `func.sdc` in an own STA session |
-| latency, last bin to last soft symbol | at most 18,000 cycles | 16,892 cycles | R10, bench run `workload` |
-| cycles a carrier in pass 3 | at most 2.0 | 2.0 | R10, bench run `workload` |
-| utilization | 46% as routed | 46.11% | R10, `make check-utilization` |
+| setup slack | at least 0 | +0.372 ns | R12 |
+| hold slack | at least 0 | +0.111 ns | R12 |
+| slew and capacitance | Liberty and SDC limits | no miss | R12 |
+| port skew | within 0.5 ns of the register mean | 0.244 ns at slow | R12 |
+| SRAM clock lead at slow | about 1.0 ns | 0.94 to 1.13 ns ahead of the register mean of 2.76 ns | R12, `make check-clocks` |
+| decision-loop slack reserve | 0.5 ns | 1.12 ns in cycle A, 0.71 ns in cycle B | R12 database, sign-off's slow SPEF and `func.sdc` in an own STA session |
+| latency, last bin to last soft symbol | at most 18,000 cycles | 16,892 cycles | R12, bench run `workload` |
+| cycles a carrier in pass 3 | at most 2.0 | 2.0 | R12, bench run `workload` |
+| utilization | 46% as routed | 46.11% | R12, `make check-utilization` |
 | outline | 3:2, fixed at RTL freeze | 3,060 x 2,040 um | R08 |
-| logic cells after synthesis | about 32,000 | 36,048 at Q = 1 | R10 |
-| scan chains | 8, seven on `clk` balanced, one on `hclk` | 7 x 829 to 830 on `clk`, 79 on `hclk`, shifted through | R10, `make check-scan` |
-| static IR drop | 3% per rail | 0.34% VDD, 0.20% VSS | R10 |
-| DRC and LVS | no violation | 0 DRC markers, LVS clean | R10 |
+| logic cells after synthesis | about 32,000 | 36,048 at Q = 1 | R12 |
+| scan chains | 8, seven on `clk` balanced, one on `hclk` | 7 x 829 to 830 on `clk`, 79 on `hclk`, shifted through | R12, `make check-scan` |
+| static IR drop | 3% per rail | 0.34% VDD, 0.20% VSS | R12 |
+| DRC and LVS | no violation | 0 DRC markers, LVS clean | R12 |
 
 ## Closed and open
 
@@ -55,12 +55,14 @@ lead. RTL freeze is declared in `doc/integration.rst`.
 
 Open:
 
-* one capacitance item of R10 (`signoff/pending`): the SRAM output
-  `g_bank[8]` `A_DOUT[23]` drives 66.69 fF against its 64 fF, since its
-  capture flop was legalized too far from the pin;
+* the `make signoff` run from a clean checkout, which rebuilds every stage
+  and then runs the sign-off command and the own checks;
 * two mutants survive in the SRAM wrapper and the decision memory's enable;
   the test plan gives the reason why neither changes a port, and four
   survivors of a second draw are not analysed in full;
+* the clock tree is balanced on placement estimates and spreads 0.42 ns at
+  slow after routing, against the flow's own window of 0.45 ns, which leaves
+  little room for the ECOs' flops;
 * the two functional changes (erasure-gated feedback and output rounding),
   which follow as ECOs on the routed base design.
 

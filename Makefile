@@ -227,7 +227,10 @@ signoff: final views
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# make signoff writes its figures to runs/signoff.csv; a side run clears
+# SIGNOFF_FLAGS.
+SIGNOFF_FLAGS ?= --record
 signoff-run:
-	$(SIGNOFF) --out build/signoff-$(DESIGN)
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff-$(DESIGN)
 
 FORCE:

@@ -139,15 +139,54 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.stamp
 # ================================================================
 # One session a corner, so that each timing model holds only its own
 # corner's delays.
-VIEWS_INPUTS := flow/views.tcl flow/settings.tcl constraints/func.sdc $(BUILD_DIR)/6_final.gds
+VIEW_CORNERS := slow typ fast
+
+# Views of one revision, from its 6_final.gds: $(1) is the revision's
+# build folder.
+define revision_views
+$(1)/7_views.stamp: flow/views.tcl flow/settings.tcl constraints/func.sdc $(1)/6_final.gds FORCE
+	$$(stamp)
+$(1)/views/$(DESIGN).lef: $(1)/7_views.stamp
+	@mkdir -p $(1)/logs
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "== 7_views_$$$$corner ($(1))"; \
+	    BUILD_DIR=$(1) VIEW_CORNER=$$$$corner $(OPENROAD) flow/views.tcl > $(1)/logs/7_views_$$$$corner.log 2>&1 \
+	        || { tail -40 $(1)/logs/7_views_$$$$corner.log; exit 1; }; \
+	done
+endef
+
+$(eval $(call revision_views,$(BUILD_DIR)))
 
 views: $(BUILD_DIR)/views/$(DESIGN).lef
 
-$(BUILD_DIR)/7_views.stamp: $(VIEWS_INPUTS) FORCE
-	$(stamp)
-$(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/7_views.stamp
-	$(call run_stage,7_views_slow,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
-	$(call run_stage,7_views_fast,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
+# ================================================================
+# Hand-off
+# ================================================================
+# The base revision and the final one, which carries both ECOs. Each
+# gets its GDS, netlist, abstract, Liberty and SPEF at every corner, the
+# SDC of both modes and the pin order.
+FINAL_DIR   ?= build/eco/rounding
+HANDOFF_DIR := build/handoff
+
+$(eval $(call revision_views,$(FINAL_DIR)))
+
+define handoff_copy
+	@rm -rf $(HANDOFF_DIR)/$(2)
+	@mkdir -p $(HANDOFF_DIR)/$(2)
+	cp $(1)/6_final.gds $(HANDOFF_DIR)/$(2)/$(DESIGN).gds
+	cp $(1)/6_final.v $(HANDOFF_DIR)/$(2)/$(DESIGN).v
+	cp $(1)/views/$(DESIGN).lef $(1)/views/*.lib $(1)/views/*.spef $(HANDOFF_DIR)/$(2)/
+	cp constraints/func.sdc constraints/shift.sdc flow/pins/south.order flow/pins/west.order $(HANDOFF_DIR)/$(2)/
+endef
+
+.PHONY: handoff handoff-base handoff-final
+handoff: handoff-base handoff-final
+
+handoff-base: $(BUILD_DIR)/views/$(DESIGN).lef
+	$(call handoff_copy,$(BUILD_DIR),base)
+
+handoff-final: $(FINAL_DIR)/views/$(DESIGN).lef
+	$(call handoff_copy,$(FINAL_DIR),final)
 
 # ================================================================
 # Floorplan and scan check

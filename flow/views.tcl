@@ -11,6 +11,12 @@ set_thread_count $thread_count
 
 # Each run loads one corner, because with several corners loaded the
 # fast model takes the slow clock-to-output and hides hold at the chip.
+# The flow itself times only slow and fast, so the typical corner's
+# libraries and capacitance scale are set here.
+set corner_libs(typ) [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                          $kit_ref/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib]
+dict set spef_cap_scale typ 1.0
+
 set corner $::env(VIEW_CORNER)
 define_corners $corner
 foreach lib $corner_libs($corner) { read_liberty -corner $corner $lib }

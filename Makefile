@@ -252,7 +252,8 @@ ci:
 # ================================================================
 # The sign-off command first, since the clock check reads its
 # parasitics, then the project's own checks with their bad inputs.
-OWN_CHECKS := check-scan check-scan-case check-utilization check-utilization-case check-clocks check-clocks-case
+OWN_CHECKS := check-scan check-scan-case check-utilization check-utilization-case check-clocks check-clocks-case \
+              check-reserves check-reserves-case
 
 signoff: final views
 	@passed=0; failed=0; \

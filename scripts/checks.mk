@@ -13,8 +13,10 @@ SCAN_DATABASE   ?= $(if $(wildcard $(BUILD_DIR)/6_final.odb),$(BUILD_DIR)/6_fina
 SCAN_CASE        := tests/cases/scan_swapped_links.tcl
 UTILIZATION_CASE := tests/cases/utilization_removed_cells.tcl
 CLOCKS_CASE      := tests/cases/clocks_lead_target.tcl
+RESERVES_CASE    := tests/cases/reserves_loop_target.tcl
 
-.PHONY: check-scan check-scan-case check-utilization check-utilization-case check-clocks check-clocks-case
+.PHONY: check-scan check-scan-case check-utilization check-utilization-case check-clocks check-clocks-case \
+        check-reserves check-reserves-case
 
 # Runs a check into its log and prints its verdict line. A check that
 # stops without a verdict, or passes with an error status, fails.
@@ -85,3 +87,19 @@ check-clocks-case:
 	    CLOCK_SETTINGS=$(CLOCKS_CASE) ROUTED=$(ROUTED) PARASITICS=$(PARASITICS) CORNER=slow \
 	        $(CHECKS_OPENROAD) scripts/check_clocks.tcl,\
 	    ^FAIL clocks at slow: ([0-9]+) of \1 SRAM,$(CLOCKS_CASE))
+
+# ================================================================
+# Slack reserves
+# ================================================================
+# LOOP_RESERVE and ROUNDING_RESERVE drop to 0 in the revision whose ECO
+# spends them.
+check-reserves:
+	$(call check_verdict,check-reserves,\
+	    ROUTED=$(ROUTED) PARASITICS=$(PARASITICS) $(CHECKS_OPENROAD) scripts/check_reserves.tcl)
+
+# A loop reserve of 1.0 ns, which cycle B does not keep
+check-reserves-case:
+	$(call check_rejects,check-reserves-case,\
+	    RESERVE_SETTINGS=$(RESERVES_CASE) ROUTED=$(ROUTED) PARASITICS=$(PARASITICS) \
+	        $(CHECKS_OPENROAD) scripts/check_reserves.tcl,\
+	    ^FAIL reserves: ,$(RESERVES_CASE))

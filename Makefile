@@ -237,7 +237,7 @@ ci-floorplan-case:
 
 ci:
 	@passed=0; failed=0; \
-	for step in ci-function ci-model ci-xprop ci-xprop-case ci-flow ci-early ci-floorplan ci-floorplan-case; do \
+	for step in ci-function ci-model ci-xprop ci-xprop-case check-pins check-pins-case ci-flow ci-early ci-floorplan ci-floorplan-case; do \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "PASS $$step"; \
 	    else \
@@ -253,7 +253,7 @@ ci:
 # The sign-off command first, since the clock check reads its
 # parasitics, then the project's own checks with their bad inputs.
 OWN_CHECKS := check-scan check-scan-case check-utilization check-utilization-case check-clocks check-clocks-case \
-              check-reserves check-reserves-case
+              check-reserves check-reserves-case check-pins check-pins-case
 
 signoff: final views
 	@passed=0; failed=0; \

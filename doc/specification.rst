@@ -369,6 +369,15 @@ clocks run at 25 MHz. ``scan_mode`` bypasses the core reset synchronizer and
 ``scan_en`` opens every clock gate. There are eight scan chains. Chains 0 to 6
 are on ``clk`` and balanced by length, and chain 7 is on ``hclk``.
 
+5.6 Clock gates
+---------------
+
+Every clock gate is an sg13g2_slgcp_1 behind ``clock_gate``, whose enable is
+latched while its clock is low. The two gates of the AHB slave run on ``hclk``
+and all others on ``clk``. A gate's output rises only at a rising edge of its
+own clock, when the enable was high before that edge or ``scan_en`` is high, and
+falls with that clock.
+
 6 Memories
 ==========
 
@@ -383,6 +392,42 @@ from a branch of the tree that arrives about 1.0 ns ahead of the register leaves
 at the slow corner. This pays most of the hold and leaves the write path over
 6.5 ns, since the SRAM's setup times are negative. The remaining hold is
 repaired with delay cells in the channels, budgeted at up to 1,000 cells.
+
+6.1 Access cycles
+-----------------
+
+A macro is enabled only in a cycle in which it is read or written, since every
+enabled cycle costs the power of an access. In such a cycle exactly one of A_WEN
+and A_REN is high, so a write never reads the word back. No macro is enabled
+while the core is in reset. The accesses are listed below with the ``clk`` edge
+at which the macro pins take each one.
+
+==================  ==========================  ========================================  ================================
+Macro               Access                      Edge                                      Spacing
+==================  ==========================  ========================================  ================================
+symbol-buffer bank  write of the bin word of    second edge after the bin is accepted     one for each accepted bin
+                    carrier k, word k mod 512
+symbol-buffer bank  read of carrier k, word     second edge after the sequencer's         one bank at a time, at most
+                    k mod 512                   request, in each pass                     every second edge
+decision memory     read of word k / 8          edge of the bank read of carrier k, in    only with a bank read
+                                                passes 2 and 3
+decision memory     write of byte k mod 8       once for each carrier and pass            at most every second edge, never
+                                                                                          at the edge of a bank read
+==================  ==========================  ========================================  ================================
+
+The sequencer issues requests on even cycles only, and the decision writes
+follow them at an odd distance, so a write never meets a read.
+
+6.2 Read capture
+----------------
+
+The wrapper of every macro captures A_DOUT at the ``clk`` edge after a read, and
+the capture holds its word at every other edge, the edge after a write
+included. A symbol buffer loads the captured word of the bank that it read into
+its read-data register at the next edge, the second after the read, and holds
+it until the next read returns. The window takes both words at the fifth edge
+after the request, the bin word one edge after the read-data register has
+loaded it and the decision word two edges after its capture.
 
 7 Floorplan
 ===========

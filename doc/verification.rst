@@ -248,58 +248,169 @@ expected words. A symbol must use one value for all its carriers.
 ================
 
 The mutation check of sign-off repeats the runs for each fault that it draws
-into the RTL. The restart fault of the bin writer, which held the bin after a
-restarted carrier 0 when the count stood one short of a full symbol, is caught
-by the ``bin_ready`` check of section 2 in the ``restart`` run.
+into the RTL. It simulates the RTL as one flattened module, in which only the
+SRAM macros and the clock-gate cells remain as instances. The restart fault of
+the bin writer, which held the bin after a restarted carrier 0 when the count
+stood one short of a full symbol, is caught by the ``bin_ready`` check of
+section 2 in the ``restart`` run.
 
-The two faults below change a memory wrapper but no port. The check keeps
-them as survivors because its proof cuts the macro out, while the runs use
-the macro's own model.
+6.1 Results
+-----------
 
-=====================================  ========================================================
-Fault                                  Why no port shows it
-=====================================  ========================================================
-Read capture of any SRAM also loaded   The macro drives its output only on a read and holds it
-after a write (``~write`` of the       through a write. A capture after a write therefore
-capture enable stuck at 1)             reloads the word that the capture register already
-                                       holds from the last read.
-Decision memory enable held high       The extra reads repeat the last requested address. The
-(the write term of the enable stuck    carrier window uses a decision word two cycles after its
-at 1)                                  capture. The only extra capture in that time comes from
-                                       a read in the cycle after the requested one, which finds
-                                       the word unchanged, since a write in that cycle takes
-                                       the place of the read. Requests come every second cycle
-                                       at most, and writes fall in the cycles between the
-                                       reads.
-=====================================  ========================================================
+Both draws were run with ``signoff run signoff/ici_canceller.toml --only
+bench,coverage,mutants -j 4``, once with the default seed and once with
+``--seed 2``, on the testbench that design.json lists. Bench and coverage passed
+in both runs. The table below gives the faults caught, against bars of 26 of 30
+and 14 of 20, and names the survivors as lettered in section 6.2.
 
-With the default seed the check catches all 30 faults drawn over all modules
-and 18 of the 20 in control logic, whose two survivors are the memory faults
-above. A draw with another seed (``--seed 2``) catches 27 of 30 and 18 of 20.
-Without the third symbol of the ``stress`` run (section 3.1) this draw leaves
-the six survivors below. That symbol catches the first, and the second changes
-no port. The other four were not analysed in full.
+==============  ============  =============  ====================
+Draw            All modules   Control logic  Survivors
+==============  ============  =============  ====================
+default seed    30 of 30      18 of 20       A, B
+``--seed 2``    27 of 30      18 of 20       C, D, E, F, G
+==============  ============  =============  ====================
 
-=====================================  ========================================================
-Fault                                  Status
-=====================================  ========================================================
-``threshold_two[1]`` of the slicer     Caught by ``stress``. The threshold 2Gs moves up by 2
-stuck at 1                             where Gs is even, and the third symbol places combined
-                                       symbols on 2Gs and one step to either side of it.
-``copy_load`` of the slicer without    No port shows it. The flag's next value is the
-its reset                              combined-symbol valid flag and the inverse of the flag
-                                       itself, and the core reset clears that valid flag. The
-                                       reset synchronizer holds the core in reset for at least
-                                       two ``clk`` edges after ``rst_n`` rises, so the flag
-                                       loads 0 at the first of them. Until then it enables
-                                       only the copies of the decision, which the reset holds
-                                       at 0. The ``reset_core`` and ``reset_both`` runs pass
-                                       with the fault for eight seeds each.
-Symbol-buffer capture also loaded      Probably no port effect, as for the read capture above.
-after a write
-``data_valid`` of the symbol buffer    Probably no port effect, since the read-data register
-held high                              then only reloads a selected word.
-One stuck bit in the hold path of a    Not analysed.
-capture register
-Clock of a clock gate inverted         Not analysed.
-=====================================  ========================================================
+6.2 Survivors
+-------------
+
+No port shows any of the survivors below. Each was analysed against the RTL
+and the macro model. A to F break rules of the specification, sections 5.6, 6.1
+and 6.2, and G breaks none.
+
+======  =================================  ==============================================================
+Fault   Change                             Why no port shows it
+======  =================================  ==============================================================
+A       Decision-memory capture also       A write leaves A_DOUT unchanged, since the macro drives a new
+        loaded after a write (``~write``   word only on a read. The capture took that word at the edge
+        of the capture enable stuck at 1)  after the last read, so the extra load copies the word that it
+                                           already holds. No user takes a capture before the first read
+                                           after power-up. Only the clock enable of the capture flops
+                                           changes, which neither a port nor a macro pin shows.
+B       Decision-memory enable held high   Every cycle without a write becomes a read of the last
+        (the ``feedback_write`` term of    requested word, which changes no stored word. The window takes
+        the enable stuck at 1)             a decision word two edges after its capture. The only extra
+                                           capture in that time comes from a read at the edge after the
+                                           requested one, which finds the word unchanged, because
+                                           requests come every second cycle at most and a write at that
+                                           edge takes the place of the read.
+C       Clock of the combiner's stage-5    The stage-5 flops load at the falling ``clk`` edge in the
+        clock gate inverted (pin CLK of    middle of their cycle instead of the rising edge at its end.
+        ``u_combiner.g_stage_gate[5]``)    Their inputs change only at rising edges, so they load the
+                                           same values. Only stage 6 reads them, at the rising edge after
+                                           the one at which they should load, since carriers are issued
+                                           at least two cycles apart. A simulation without delays
+                                           therefore shows the half cycle at no port.
+D       Read-data register of the symbol   The register also loads at the edge after each load, with
+        buffer loaded at every edge        zero, since no bank is selected then. Every user of it (the
+        (``data_select[8]`` stuck at 1 in  window's entry registers, the slope register and first product
+        ``data_valid``)                    stage of the coefficient generator, and the credit release)
+                                           takes the word at the fifth edge after the request, one edge
+                                           after the load. The zero stays only until the next load, which
+                                           comes before the next user's edge because requests are at
+                                           least two cycles apart.
+E       Bit 1 of the capture of bank 10    The symbol buffer takes a bank's capture only at the edge
+        stuck at 0 in its hold path        after it loaded, when its select marks that bank. The stuck
+                                           bit changes the capture only at later edges, and the bank is
+                                           read and its capture loaded again before the symbol buffer
+                                           takes it the next time.
+F       Capture of bank 11 also loaded     As for A. The symbol buffer moreover takes a bank's capture
+        after a write                      only at the edge after a read of that bank.
+G       ``copy_load`` of the slicer        The flag's next value is the combined-symbol valid flag and
+        without its reset                  the inverse of the flag itself, and the core reset clears that
+                                           valid flag. The reset synchronizer holds the core in reset for
+                                           at least two ``clk`` edges after ``rst_n`` rises, so the flag
+                                           loads 0 at the first of them. Until then it enables only the
+                                           copies of the decision, which the reset holds at 0. Applied by
+                                           hand, the fault passes the ``reset_core`` and ``reset_both``
+                                           runs for ``+seed=1`` to ``+seed=8``, from zeros and from ones.
+======  =================================  ==============================================================
+
+6.3 Pin monitors
+----------------
+
+The rules that A to F break are seen only inside the design. The file
+``tb/pin_monitors.sv`` holds monitors for them, bound to every SRAM macro, every
+SRAM wrapper, the symbol buffer, every clock-gate cell and the top module. The
+design check of sign-off does not allow a testbench to reach inside the design
+and reports every bind as such, so the file is not among the bench files of
+design.json and the sign-off runs do not include it. The monitors run instead
+in an own check, ``make check-pins`` (``scripts/pin_bench.sh``), which builds
+the bench with them, the kit's macro model and a model of the clock-gate cell,
+and repeats every run that design.json lists. CI and ``make signoff`` run it
+together with ``make check-pins-case``, in which the decision-memory enable is
+held high and the check must report a macro enabled during a core reset. The
+monitors fail a run in the cases below.
+
+===================  ==================================  ============================================
+Monitor              Bound to                            Fails when
+===================  ==================================  ============================================
+``macro_monitor``    every SRAM macro                    A_WEN and A_REN are high together, either is
+                     (RM_IHPSG13_1P_512x64_c2_bm_bist)   high without A_MEN, or A_MEN without either
+``access_judge``     ``ici_canceller``, with the         a macro is enabled during a core reset, a
+                     samples of ``macro_monitor`` and    bank is written other than once at the
+                     ``buffer_monitor``                  second edge after each accepted bin and with
+                                                         its word, banks are read twice at one edge
+                                                         or at two consecutive edges, the decision
+                                                         memory is read without a bank read or
+                                                         written at the edge of a bank read or at two
+                                                         consecutive edges, or the read data of the
+                                                         symbol buffer change other than to the word
+                                                         read two edges before
+``capture_monitor``  every ``sram_512x64``               the capture changes other than at the edge
+                                                         after a read, or then differs from the word
+                                                         read
+``gate_monitor``     every sg13g2_slgcp_1                the output rises at a time without a rising
+                                                         ``clk`` or ``hclk`` edge
+===================  ==================================  ============================================
+
+The flattened module of the mutation check keeps the macros, the clock-gate
+cells and the top module, so those monitors act in it. The netlists of the
+gate-level runs keep the macros and the top module, and their clock-gate cells
+become plain logic. The wrappers and the symbol buffer remain in the RTL runs
+only.
+
+The monitors were compiled with the bench in a copy of the project, with the
+file added to the bench files, and sign-off was run on it as in section 6.1.
+Every run passed on the RTL, and on the synthesized and final netlists of run
+R12 from all four starts. The eleven runs took 4.45 s against 4.10 s without
+the monitors, run one after another on one machine. The draws gave the results
+below. B and C are caught, and so is a write-through fault of bank 4 that the
+second control draw had set aside, so G is no longer drawn. D and E are seen
+only by monitors that the flattened module has nothing to bind to, and A and F
+change no pin.
+
+==============  ============  =============  ====================
+Draw            All modules   Control logic  Survivors
+==============  ============  =============  ====================
+default seed    30 of 30      19 of 20       A
+``--seed 2``    28 of 30      19 of 20       D, E, F
+==============  ============  =============  ====================
+
+Each check was seen to fail on a fault applied by hand to a copy of the RTL and
+run with the monitors. The first failure of the ``workload`` run is given for
+each fault below. The capture loaded after a write (A and F) was applied as
+well, and every run passed, as section 6.2 explains.
+
+=============================================  ==============================================
+Fault                                          First failure
+=============================================  ==============================================
+decision-memory enable held high               SRAMs enabled during core reset
+decision memory read at every edge             decision memory read without a symbol-buffer
+                                               read
+decision write one edge early                  decision memory written at the edge of a
+                                               symbol-buffer read
+A_REN high on a write                          A_WEN and A_REN high together
+A_MEN tied high                                A_MEN high without A_WEN or A_REN
+bank 10 enabled at every edge                  symbol-buffer banks read at two consecutive
+                                               edges
+extra bank write after a symbol's last bin     a symbol-buffer write with no bin taken two
+                                               edges before
+bit 0 of the bank write data inverted          symbol buffer written with another word than
+                                               the bin taken
+bit 1 of every capture stuck at 0 in its hold  capture of bank 0 changed without a read
+path
+read-data register of the symbol buffer        symbol buffer read data changed without a bank
+loaded at every edge                           read
+clock of the combiner's stage-5 gate inverted  gate output rose 4.102 ns after the last
+                                               ``clk`` edge
+=============================================  ==============================================

@@ -14,9 +14,10 @@ SCAN_CASE        := tests/cases/scan_swapped_links.tcl
 UTILIZATION_CASE := tests/cases/utilization_removed_cells.tcl
 CLOCKS_CASE      := tests/cases/clocks_lead_target.tcl
 RESERVES_CASE    := tests/cases/reserves_loop_target.tcl
+PINS_CASE        := tests/cases/pins_decision_enable.sed
 
 .PHONY: check-scan check-scan-case check-utilization check-utilization-case check-clocks check-clocks-case \
-        check-reserves check-reserves-case
+        check-reserves check-reserves-case check-pins check-pins-case
 
 # Runs a check into its log and prints its verdict line. A check that
 # stops without a verdict, or passes with an error status, fails.
@@ -55,6 +56,24 @@ check-scan-case:
 	        $(CHECKS_OPENROAD) $(SCAN_CASE) && \
 	    SCAN_DIR=$(CHECKS_DIR)/scan-case/run scripts/scan_shift.sh $(CHECKS_DIR)/scan-case/swapped.v,\
 	    ^3 +clk .*FAIL$$,$(SCAN_CASE))
+
+# ================================================================
+# SRAM and clock-gate pins
+# ================================================================
+# The bench runs again with monitors bound inside the design, which the
+# sign-off bench does not allow.
+check-pins:
+	$(call check_verdict,check-pins,PIN_DIR=$(CHECKS_DIR)/pins scripts/pin_bench.sh)
+
+# The decision memory enabled in every cycle without a write
+check-pins-case:
+	$(call check_rejects,check-pins-case,\
+	    rm -rf $(CHECKS_DIR)/pins-case && mkdir -p $(CHECKS_DIR)/pins-case/rtl && \
+	    cp rtl/*.sv $(CHECKS_DIR)/pins-case/rtl/ && \
+	    sed -i -f $(PINS_CASE) $(CHECKS_DIR)/pins-case/rtl/slicer.sv && \
+	    ! cmp -s rtl/slicer.sv $(CHECKS_DIR)/pins-case/rtl/slicer.sv && \
+	    PIN_DIR=$(CHECKS_DIR)/pins-case/run scripts/pin_bench.sh $(CHECKS_DIR)/pins-case/rtl,\
+	    SRAMs enabled during core reset,$(PINS_CASE))
 
 # ================================================================
 # Utilization

@@ -98,7 +98,8 @@ Offset     Register      Access  Reset       Contents
 =========  ============  ======  ==========  ================================================
 0x00       ID            R       0x1C1C000Q  31:16 identifier 0x1C1C, 7:0 Q
 0x04       CTRL          R/W     0x0         0 enable, 1 count restart (write 1, reads 0),
-                                             25:16 reserved, read as zero
+                                             25:16 erasure threshold (erasure revision),
+                                             reserved and read as zero in the base
 0x08       STATUS        R       0x0         1:0 buffer A state, 3:2 buffer B state,
                                              5:4 current pass (0 idle), 8 busy
 0x0C       IRQ_STATUS    R/W1C   0x0         0 symbol done, 1 input restarted
@@ -121,6 +122,16 @@ LAYER_MOD, LAYER_MAP and the kernel registers are sampled when a symbol's
 processing starts, so a write takes effect from the next symbol. A write that
 lands in the same ``clk`` cycle as a symbol start takes effect from the symbol
 after it.
+
+(erasure revision) The erasure threshold, CTRL bits 25:16, is sampled in the same
+way. A write that changes it while a symbol is in flight reads back at once, but
+takes effect from the next symbol, and every carrier of the symbol in flight,
+the last ones of its pass 3 included, uses that symbol's threshold. In passes 2
+and 3 a data carrier whose channel-state weight is below the threshold feeds
+back zero instead of its decision, as section 3.3 of the specification gives,
+and threshold 0 keeps the base behaviour. Every CTRL write also writes the
+threshold, so software must set bits 25:16 in each write of enable or count
+restart.
 
 CTRL enable gates the input. While it is 0, ``bin_ready`` stays low and a
 partial symbol is kept, and a symbol already written is still processed and

@@ -29,6 +29,27 @@ clock ``clk`` (121.905 MHz) and has an AHB-Lite slave on the fabric clock
 description. This document fixes the arithmetic exactly, so that the reference
 model and the RTL agree bit for bit.
 
+1.1 Revisions
+-------------
+
+The block is delivered in the revisions below. Each later revision is the one
+before it with the change named, made as an ECO on the routed database. A rule
+that a revision adds or changes names that revision, for example with the
+marker (erasure revision), and holds in every later revision.
+
+==========  =====================================  ==========================================
+Revision    Content                                Sections changed
+==========  =====================================  ==========================================
+base        the design at RTL freeze               none
+erasure     base, with erasure-gated feedback      2.4, 3.3, 3.6 and 4, and sections 3.1 and
+                                                   3.2 of the interface description
+final       erasure, with the soft symbol rounded  3.7, and section 2.2 of the interface
+            half to even                           description
+==========  =====================================  ==========================================
+
+The reference model states its revision, and its rules are those of the revision
+it states.
+
 2 Data flow
 ===========
 
@@ -93,6 +114,14 @@ window entry, and the layer and modulation travel with the carrier, so carriers
 still in flight finish with their own symbol's configuration. The read stream
 of a symbol starts at least 8 cycles after the last read of the previous one.
 
+(erasure revision) The erasure threshold, CTRL bits 25:16, is copied into a
+working register together with the rest of the configuration. It is used late,
+in the stage ahead of the decision loop, and the next symbol's read stream can
+start while the last pass-3 carriers of a symbol (two at Q = 1) are still ahead
+of that stage. The slicer therefore keeps its own copy, loaded from the working
+register by the symbol's pass-1 carriers, and compares every carrier with its
+own symbol's threshold.
+
 2.5 Throughput and latency
 --------------------------
 
@@ -147,7 +176,8 @@ carrier, is 0. Leakage into a bin that the block does not receive is ignored.
 -------------------
 
 While carrier k is processed in pass p, each carrier j of the window feeds back
-a level x(j), a complex pair of integers.
+a level x(j), a complex pair of integers. The first row of the table below that
+matches carrier j applies.
 
 =====================================  ==========================================
 Carrier j                              x(j)
@@ -156,11 +186,19 @@ absent (outside 0 to 2,808)            (0, 0)
 pilot positive                         (+9, 0)
 pilot negative                         (-9, 0)
 data or control, pass 1                (0, 0)
+data, pass 2 or 3, erased              (0, 0) (erasure revision)
 data or control, pass 2 or 3, j < k    its decision in this pass
 data or control, pass 2 or 3, j > k    its decision in the previous pass
 =====================================  ==========================================
 
 A decision of a control carrier is (+9, 0) or (-9, 0).
+
+(erasure revision) A data carrier is erased when its channel-state weight csw
+(section 3.7) is below the threshold t of CTRL bits 25:16, that is when
+csw < t, with the threshold of the carrier's own symbol. Threshold 0 erases no
+carrier and gives the base behaviour. Threshold 1,023 erases every data carrier
+whose weight is below 1,023. Pilots and control carriers are never erased. An
+erased carrier is still sliced, and its soft symbol is formed as before.
 
 3.4 Combining
 -------------
@@ -237,6 +275,11 @@ word, carrier j in word j / 8 at byte j mod 8, in 352 words. Decisions are
 written in every pass through the bit mask, one byte at a time, and read ahead
 for the higher neighbours of the next pass.
 
+(erasure revision) An erased data carrier writes the zero decision instead of
+its level pair, in pass 1 as well, so that the next pass reads (0, 0) for it.
+Carrier 0 is never read back as a higher neighbour, so its pass-1 byte may be
+written under the previous symbol's threshold.
+
 3.7 Soft symbol and channel-state weight
 ----------------------------------------
 
@@ -298,6 +341,14 @@ added later can join them.
 
 The decisions of the current pass for carriers below k-2 reach the combiner by
 carrier index, not by position, so a gap in issue changes no result.
+
+(erasure revision) The compare csw < t is made in the stage ahead of the loop
+and registered into the flag, which then also marks the erased data carriers of
+passes 2 and 3. The loop itself gains no gate, and its 0.5 ns reserve is not
+used. A second flag, registered beside the first for erased data carriers in
+every pass, zeroes the byte written to the decision memory. The erasure adds 32
+flops: the CTRL field in ``register_file``, its working copy in
+``carrier_window``, and in ``slicer`` the symbol's copy and the two flags.
 
 5 Clocks and resets
 ===================

@@ -14,18 +14,18 @@ implemented flat, with 13 RM_IHPSG13_1P_512x64_c2_bm_bist macros inside, and
 its top cell in the GDS has the same name. The views handed over are listed
 below. Each is built by ``make`` from the repository.
 
-==================  ==========================================  ==================
-View                Contents                                    Make target
-==================  ==========================================  ==================
-GDS                 layout with the kit's cell and SRAM layouts ``final``
-netlist             Verilog of the routed design, scan inserted ``final``
-DEF                 routed design                               ``final``
-LEF                 abstract with pins and obstructions         ``views``
-Liberty             timing model at the slow and fast corners   ``views``
-SPEF                parasitics at the slow and fast corners     ``views``
-SDC                 ``constraints/func.sdc``, ``shift.sdc``     committed
-pin order           ``flow/pins/south.order``, ``west.order``   committed
-==================  ==========================================  ==================
+==================  ===============================================  ==================
+View                Contents                                         Make target
+==================  ===============================================  ==================
+GDS                 layout with the kit's cell and SRAM layouts      ``final``
+netlist             Verilog of the routed design, scan inserted      ``final``
+DEF                 routed design                                    ``final``
+LEF                 abstract with pins and obstructions              ``views``
+Liberty             timing model at the slow, typical, fast corners  ``views``
+SPEF                parasitics at the slow, typical, fast corners    ``views``
+SDC                 ``constraints/func.sdc``, ``shift.sdc``          committed
+pin order           ``flow/pins/south.order``, ``west.order``        committed
+==================  ===============================================  ==================
 
 2 Outline and Pins
 ==================

@@ -182,9 +182,9 @@ write in flight, fabric       the register is written whole or not at all
 reset
 first transfer after either   served normally once the core is out of reset
 reset
-transfer within five ``hclk``  may end with ERROR and then changes nothing, since the
-cycles of the release of      slave learns of the release through its synchronizer
-``rst_n``
+transfer within five          may end with ERROR and then changes nothing, since the
+``hclk`` cycles of the        slave learns of the release through its synchronizer
+release of ``rst_n``
 ============================  ==========================================================
 
 5 Meeting requests

@@ -236,19 +236,19 @@ W(k) does not depend on the newest decision and is formed ahead of the loop.
 The decision of carrier k is taken from u(k), each part alone, with thresholds
 that are multiples of Gs(k). A value on a threshold belongs to the level above.
 
-==========  ========================================================  ==============
-Carrier     Level of each part                                         Levels
-==========  ========================================================  ==============
-64-QAM      +1 for 0 <= v < 2Gs, +3 for 2Gs <= v < 4Gs,                ±1 ±3 ±5 ±7
+==========  ==========================================================  ==============
+Carrier     Level of each part                                          Levels
+==========  ==========================================================  ==============
+64-QAM      +1 for 0 <= v < 2Gs, +3 for 2Gs <= v < 4Gs,                  ±1 ±3 ±5 ±7
             +5 for 4Gs <= v < 6Gs, +7 for v >= 6Gs, and the
             negative levels alike for v < 0 (-1 for -2Gs <= v < 0,
             down to -7 for v < -6Gs)
-16-QAM      +2 for 0 <= v < 4Gs, +6 for v >= 4Gs, -2 for -4Gs <= v < 0,  ±2 ±6
-            -6 for v < -4Gs
-QPSK        +5 for v >= 0, -5 for v < 0                                ±5
-control     re: +9 for v >= 0, -9 for v < 0; im: 0                     ±9
+16-QAM      +2 for 0 <= v < 4Gs, +6 for v >= 4Gs, -2 for                ±2 ±6
+            -4Gs <= v < 0, -6 for v < -4Gs
+QPSK        +5 for v >= 0, -5 for v < 0                                  ±5
+control     re: +9 for v >= 0, -9 for v < 0; im: 0                       ±9
 pilot       forced to its known level, (+9, 0) or (-9, 0)
-==========  ========================================================  ==============
+==========  ==========================================================  ==============
 
 The levels place the three modulations and the pilots on one grid whose unit is
 the 64-QAM half step. 16-QAM is within 3% of its ideal levels, QPSK within 10%
@@ -358,12 +358,12 @@ flops: the CTRL field in ``register_file``, its working copy in
 
 The two clocks are asynchronous to each other.
 
-==========  =====================  ==============  ==========  ==========
-Clock       Functional period      Shift period    Setup unc.  Hold unc.
-==========  =====================  ==============  ==========  ==========
-``clk``     8.203 ns (121.905 MHz) 40 ns           0.25 ns     0.05 ns
-``hclk``    16.666 ns (60 MHz)     40 ns           0.4 ns      0.05 ns
-==========  =====================  ==============  ==========  ==========
+==========  ========================  ==============  ==========  ==========
+Clock       Functional period         Shift period    Setup unc.  Hold unc.
+==========  ========================  ==============  ==========  ==========
+``clk``     8.203 ns (121.905 MHz)    40 ns           0.25 ns     0.05 ns
+``hclk``    16.666 ns (60 MHz)        40 ns           0.4 ns      0.05 ns
+==========  ========================  ==============  ==========  ==========
 
 The core clock is 15 times the 512/63 MHz sample rate.
 

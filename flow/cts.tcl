@@ -670,6 +670,165 @@ foreach iterm $sram_pins {
 puts [join $sram_report \n]
 
 # ================================================================
+# Scan chain order
+# ================================================================
+# Placement stitched the chains by location before the tree existed.
+# The tree is balanced at the slow corner, and at the fast corner gated
+# registers arrive about 0.1 ns ahead of ungated ones, so links from a
+# gated flop to an ungated one, or between branches that part near the
+# root, need hold delay. Each chain keeps its flops, head and tail and is
+# stitched again from the head, each link going to the nearest flop that
+# it reaches without that risk. Links of the placed chains began to take
+# hold cells at a risk of 0.04 ns.
+set scan_link_risk   0.04
+set scan_link_detour 500.0
+set scan_link_derate 0.1
+
+# Clock arrival at the fast corner
+proc early_arrival {iterm} {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    get_property $pin arrival_min_rise
+}
+
+# The next flop of a chain, through the buffers that placement put on
+# its links
+proc scan_successor {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} { return $inst }
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                dict set ::link_buffers $inst 1
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return ""
+}
+
+# Arrival, place and clock cells of a flop
+proc note_clock_path {flop} {
+    set ::flop_clock($flop) [early_arrival [$flop findITerm CLK]]
+    set ::flop_x($flop) [[$flop getBBox] xMin]
+    set ::flop_y($flop) [[$flop getBBox] yMin]
+    set ::flop_clock_cells($flop) {}
+    set net [[$flop findITerm CLK] getNet]
+    while {![llength [$net getBTerms]]} {
+        set cell [[$net getFirstOutput] getInst]
+        if {![info exists ::cell_clock($cell)]} { set ::cell_clock($cell) [early_arrival [output_of $cell]] }
+        lappend ::flop_clock_cells($flop) $cell
+        set ::clock_cell_above($flop,$cell) 1
+        set net [[input_of $cell] getNet]
+    }
+}
+
+# Capture clock's lead over the launch clock, with the derates of both
+# branches below their common cell
+proc link_risk {from to} {
+    set common 0.0
+    foreach cell $::flop_clock_cells($to) {
+        if {[info exists ::clock_cell_above($from,$cell)]} {
+            set common $::cell_clock($cell)
+            break
+        }
+    }
+    expr {$::flop_clock($to) - $::flop_clock($from) + $::scan_link_derate * ($::flop_clock($to) - $common)}
+}
+
+proc link_length {from to} {
+    expr {abs($::flop_x($to) - $::flop_x($from)) + abs($::flop_y($to) - $::flop_y($from))}
+}
+
+# Nearest flop first, with a detour for a risky link
+proc order_chain {flops} {
+    set detour [expr {round($::scan_link_detour * $::dbu)}]
+    set current [lindex $flops 0]
+    set order [list $current]
+    set rest [lrange $flops 1 end-1]
+    while {[llength $rest]} {
+        set best 0
+        set best_cost Inf
+        set index 0
+        foreach flop $rest {
+            set cost [link_length $current $flop]
+            if {$cost < $best_cost && [link_risk $current $flop] > $::scan_link_risk} { incr cost $detour }
+            if {$cost < $best_cost} {
+                set best $index
+                set best_cost $cost
+            }
+            incr index
+        }
+        set current [lindex $rest $best]
+        lappend order $current
+        set rest [lreplace $rest $best $best]
+    }
+    lappend order [lindex $flops end]
+}
+
+# Risky links and wire of a set of chains
+proc chain_summary {chains} {
+    set risky 0
+    set length 0
+    foreach flops $chains {
+        foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
+            if {[link_risk $from $to] > $::scan_link_risk} { incr risky }
+            incr length [link_length $from $to]
+        }
+    }
+    format "%d links over %.2f ns, %.0f um of links" $risky $::scan_link_risk [expr {double($length) / $::dbu}]
+}
+
+# Chains as placed
+set link_buffers {}
+set chains {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+    set flops {}
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    while {[set flop [scan_successor $net]] ne ""} {
+        note_clock_path $flop
+        lappend flops $flop
+        set net [[$flop findITerm Q] getNet]
+    }
+    lappend chains $flops
+}
+set before [chain_summary $chains]
+
+# New links
+set chains [lmap flops $chains {order_chain $flops}]
+foreach flops $chains {
+    foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
+        set scan_input [$to findITerm SCD]
+        $scan_input disconnect
+        $scan_input connect [[$from findITerm Q] getNet]
+    }
+}
+
+# Buffers that drove only links that moved are removed, the last of a
+# string first.
+set removed 0
+set remaining [dict keys $link_buffers]
+while {[llength $remaining]} {
+    set kept {}
+    foreach inst $remaining {
+        set output [[$inst findITerm X] getNet]
+        if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} {
+            lappend kept $inst
+            continue
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    if {[llength $kept] == [llength $remaining]} break
+    set remaining $kept
+}
+puts "scan chains before ordering: $before"
+puts "scan chains after ordering:  [chain_summary $chains], $removed link buffers removed"
+
+# ================================================================
 # Scan enable tree
 # ================================================================
 # scan_en reaches every scan flop and clock gate and is timed in func,

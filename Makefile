@@ -15,6 +15,7 @@ SIGNOFF     := signoff run $(CONFIG)
 export BUILD_DIR DESIGN_JSON
 
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: all synth floorplan place cts route final views ci signoff check-floorplan \
         ci-function ci-model ci-xprop ci-xprop-case ci-flow ci-early ci-floorplan ci-floorplan-case FORCE

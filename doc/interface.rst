@@ -84,6 +84,13 @@ Bits      Field        Meaning
 37        last         last data carrier of the symbol
 ========  ===========  ===============================================
 
+Each symbol part is the soft value of section 3.7 of the specification. In the
+base and erasure revisions the value is truncated towards zero, and each part
+lies in the range from -2,047 to +2,047.
+
+(final revision) Each symbol part is rounded half to even and lies in the range
+from -2,048 to +2,047.
+
 3 Registers
 ===========
 

@@ -284,17 +284,60 @@ written under the previous symbol's threshold.
 ----------------------------------------
 
 Pass 3 delivers, for each data carrier, the soft symbol and its channel-state
-weight.
+weight. The soft value of each part is v = u * 128 / Gs, taken exactly, and it
+is brought to a 12-bit integer. This step is the only one that differs between
+the revisions. The final revision rounds v half to even and clamps the result,
+while the base and erasure revisions truncate v towards zero.
 
 .. code-block:: text
 
+   final revision
+   sym.re = min(max(rne(u.re * 128 / Gs), -2048), 2047)           0 if Gs = 0
+   sym.im = min(max(rne(u.im * 128 / Gs), -2048), 2047)
+
+   base and erasure revisions
    sym.re = sign(u.re) * min(floor(|u.re| * 128 / Gs), 2047)      0 if Gs = 0
    sym.im = sign(u.im) * min(floor(|u.im| * 128 / Gs), 2047)
+
+   every revision
    csw    = min(G >> 10, 1023)
 
-The quotient is truncated towards zero, and a 64-QAM corner point is near
-±896. The output word also carries the carrier's layer (as LAYER_MAP gives it)
-and marks the first and last data carrier of the symbol.
+rne(v) is the integer nearest v, or the even one of the two when v lies exactly
+halfway between them, so it is symmetric about zero. In the final revision a
+soft value of +2,047.5 rounds to +2,048 and is clamped to +2,047. A soft value
+of -2,048.5 rounds to -2,048 and is output unchanged. The base and erasure
+revisions never output -2,048. The values in the table below show the rule.
+
+==============  ==============  ==========================
+v               Final           Base and erasure
+==============  ==============  ==========================
+0.5             0               0
+1.5             2               1
+-2.5            -2              -2
+-3.5            -4              -3
+100.4           100             100
+100.6           101             100
+-100.6          -101            -100
+2,047.5         2,047           2,047
+-2,047.5        -2,048          -2,047
+-2,048.5        -2,048          -2,047
+3,000           2,047           2,047
+-3,000          -2,048          -2,047
+==============  ==============  ==========================
+
+A 64-QAM corner point is near ±896. The output word also carries the carrier's
+layer (as LAYER_MAP gives it) and marks the first and last data carrier of the
+symbol.
+
+(final revision) The last stage of the divider, which forms the last quotient
+bit q0 and leaves the remainder R, also registers a guard bit (2R >= Gs) and a
+sticky bit (2R != Gs). The formatter's last stage before the FIFO write rounds
+up when the guard bit is set together with the sticky bit or q0, then
+increments the 11-bit quotient and clamps, within the 2 ns held for it in
+section 8. A negative value that rounds up takes the inverted quotient, so the
+stage holds one carry chain. The rounding adds two flops, ``round_guard`` and
+``round_sticky`` in ``output_formatter``, which have no reset, as the divider
+stages beside them have none.
 
 3.8 Widths
 ----------

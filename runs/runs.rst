@@ -28,6 +28,8 @@ R09    a678633    GDS, whole sign-off run     -0.027       -0.094        +0.115 
 R10    -          GDS, whole sign-off run     +0.380       0.0           +0.116      0           0          877,796      r10-third-full-signoff
 R11    -          repair stage, timing only   +0.339       0.0           +0.112      0           -          -            r10-third-full-signoff
 R12    cfbadfa    GDS, SIGNOFF PASS           +0.372       0.0           +0.111      0           0          878,257      r12-committed-flow-signoff
+R13    90a10fd    clean make signoff, PASS    +0.372       0.0           +0.111      0           0          878,257      r13-clean-signoff
+R14    018afc3    GDS, scan order trial       -            -             -           0           -          860,151      r14-scan-order-trial
 =====  =========  ==========================  ===========  ============  ==========  ==========  =========  ===========  ==============
 
 From R07 on, the timing figures are sign-off's, on extracted parasitics with

@@ -8,39 +8,40 @@ side by maximum ratio, slices per hierarchical layer and runs two
 decision-feedback passes. Thirteen 512 x 64 SRAMs hold two ping-pong symbol
 buffers and the decisions. Q is 1, chosen at the first synthesis.
 
-The layout that the committed flow builds passes the whole sign-off: run R12
-gave SIGNOFF PASS on it, and the project's own checks pass. The design is not
-yet declared **signed off**, because the `make signoff` run from a clean
-checkout, which rebuilds every stage, has not been run. The RTL, the outline
-and the pin order are frozen.
+The base revision is **signed off**: run R13, `make signoff` from a clean
+checkout of commit 90a10fd, rebuilt every stage and gave SIGNOFF PASS (29
+checks), and every own check passed. The RTL, the outline and the pin order
+are frozen. Later commits re-stitch the scan chains after the clock tree,
+which cut the routed hold cells from 1,496 to 520 in trial R14; that flow has
+not yet been through a sign-off run, so the signed-off base stays R13's.
 
 ![routed layout, cells in blue and SRAMs in gold](runs/layout.png)
 
 ## Targets and results
 
 The table gives each target against the measured figure. Every figure comes
-from run R12, the whole `signoff run` on the layout built by `make final` from
-commit cfbadfa, unless the source column says otherwise. Timing is at the slow
+from run R13 (commit 90a10fd), which equals R12 figure for figure, unless the
+source column says otherwise. Timing is at the slow
 corner (1.08 V, 125 C) in `func`, with 5% OCV and extracted parasitics; hold
 is the worst over both modes and all three corners.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | core clock | 8.203 ns | 8.203 ns constrained | `constraints/func.sdc` |
-| setup slack | at least 0 | +0.372 ns | R12 |
-| hold slack | at least 0 | +0.111 ns | R12 |
-| slew and capacitance | Liberty and SDC limits | no miss | R12 |
-| port skew | within 0.5 ns of the register mean | 0.244 ns at slow | R12 |
-| SRAM clock lead at slow | about 1.0 ns | 0.94 to 1.13 ns ahead of the register mean of 2.76 ns | R12, `make check-clocks` |
-| decision-loop slack reserve | 0.5 ns | 1.12 ns in cycle A, 0.71 ns in cycle B | R12 database, sign-off's slow SPEF and `func.sdc` in an own STA session |
-| latency, last bin to last soft symbol | at most 18,000 cycles | 16,892 cycles | R12, bench run `workload` |
-| cycles a carrier in pass 3 | at most 2.0 | 2.0 | R12, bench run `workload` |
-| utilization | 46% as routed | 46.11% | R12, `make check-utilization` |
+| setup slack | at least 0 | +0.372 ns | R13 |
+| hold slack | at least 0 | +0.111 ns | R13 |
+| slew and capacitance | Liberty and SDC limits | no miss | R13 |
+| port skew | within 0.5 ns of the register mean | 0.244 ns at slow | R13 |
+| SRAM clock lead at slow | about 1.0 ns | 0.94 to 1.13 ns ahead of the register mean of 2.76 ns | R13, `make check-clocks` |
+| decision-loop slack reserve | 0.5 ns | 1.12 ns in cycle A, 0.71 ns in cycle B | `make check-reserves` on the R12 database (equal to R13) |
+| latency, last bin to last soft symbol | at most 18,000 cycles | 16,892 cycles | R13, bench run `workload` |
+| cycles a carrier in pass 3 | at most 2.0 | 2.0 | R13, bench run `workload` |
+| utilization | 46% as routed | 46.11% | R13, `make check-utilization` |
 | outline | 3:2, fixed at RTL freeze | 3,060 x 2,040 um | R08 |
-| logic cells after synthesis | about 32,000 | 36,048 at Q = 1 | R12 |
-| scan chains | 8, seven on `clk` balanced, one on `hclk` | 7 x 829 to 830 on `clk`, 79 on `hclk`, shifted through | R12, `make check-scan` |
-| static IR drop | 3% per rail | 0.34% VDD, 0.20% VSS | R12 |
-| DRC and LVS | no violation | 0 DRC markers, LVS clean | R12 |
+| logic cells after synthesis | about 32,000 | 36,048 at Q = 1 | R13 |
+| scan chains | 8, seven on `clk` balanced, one on `hclk` | 7 x 829 to 830 on `clk`, 79 on `hclk`, shifted through | R13, `make check-scan` |
+| static IR drop | 3% per rail | 0.34% VDD, 0.20% VSS | R13 |
+| DRC and LVS | no violation | 0 DRC markers, LVS clean | R13 |
 
 ## Closed and open
 
@@ -55,16 +56,28 @@ lead. RTL freeze is declared in `doc/integration.rst`.
 
 Open:
 
-* the `make signoff` run from a clean checkout, which rebuilds every stage
-  and then runs the sign-off command and the own checks;
-* two mutants survive in the SRAM wrapper and the decision memory's enable;
-  the test plan gives the reason why neither changes a port, and four
-  survivors of a second draw are not analysed in full;
-* the clock tree is balanced on placement estimates and spreads 0.42 ns at
-  slow after routing, against the flow's own window of 0.45 ns, which leaves
-  little room for the ECOs' flops;
-* the two functional changes (erasure-gated feedback and output rounding),
-  which follow as ECOs on the routed base design.
+* R14: a clean `make signoff` of the flow with the scan chains re-stitched
+  after the tree (commit 018afc3 on); the trial build gave 520 hold cells
+  against 1,496, with no sign-off run yet (`runs/r14-scan-order-trial.rst`);
+* the ECOs: both changes are written as patches with passing benches
+  (`eco/erasure`, `eco/rounding`: 12 of 12 runs, mutants 30 of 30 and 18 of
+  20 each), and the ECO stages and both sign-off configurations are in
+  `eco/` and `signoff/`. No revision has been signed off. On the real erasure
+  patch the patch stage stops, because the ten flops of the threshold's
+  working copy sit behind the carrier window's configuration gate, whose four
+  leaves are full; a stand-in change went through every stage and passed
+  equiv, rtl and the change goals. `make handoff` is written; the final
+  revision's views wait for its layout;
+* mutants: the default draw catches 30 of 30 over all modules and 18 of 20 in
+  control logic, `--seed 2` 27 of 30 and 18 of 20. The survivors are
+  reasoned in full in `doc/verification.rst`, section 6. The monitors that
+  catch most of them at the SRAM and clock-gate pins run as an own check
+  (`make check-pins`, in CI), because the sign-off bench may not reach inside
+  the design;
+* the bench fails from a random start state (`+verilator+rand+reset+2`,
+  `reset_core +seed=6`: `sym_valid` high at cycle 0, before the first edge);
+* the clock tree spreads 0.42 ns at slow after routing, against the flow's
+  own window of 0.45 ns.
 
 ## Layout of the repository
 

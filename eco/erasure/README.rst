@@ -51,15 +51,23 @@ Patch                  Files
 
 The change adds the 32 flops listed below. Like every flop of the block, each
 becomes a scan flop in the layout, and each has the reset of its neighbours. The
-names are those of the synthesized netlist.
+names are those of the synthesized netlist. Every new flop runs on the
+free-running ``clk`` and loads under an explicit enable. The two copies that
+belong beside gated registers take their gate's enable instead of the gated
+clock, because the leaves below ``u_config_gate`` and ``u_ahead_gate`` already
+hold the eight sinks that the cells' fanout limit allows, and an ECO adds no
+clock-tree buffer.
 
 ========================================  ====  ==============  =====  ======================================
 Register                                  Bits  Clock           Reset  Function
 ========================================  ====  ==============  =====  ======================================
 ``erasure_threshold``                     10    ``clk``         0      CTRL bits 25:16, in ``register_file``
-``u_carrier_window.working_threshold``    10    ``config_clk``  0      copy taken at the symbol start
-``u_slicer.feedback_threshold``           10    ``ahead_clk``   0      copy loaded by the pass-1 carriers
-``u_slicer.ahead_erased``                 1     ``ahead_clk``   none   data carrier below the threshold
+``u_carrier_window.working_threshold``    10    ``clk``         0      copy taken at the symbol start
+                                                                       (enable ``symbol_start``)
+``u_slicer.feedback_threshold``           10    ``clk``         0      copy loaded by the pass-1 carriers
+                                                                       (enable ``ahead_load``, pass 1)
+``u_slicer.ahead_erased``                 1     ``clk``         none   data carrier below the threshold
+                                                                       (enable ``ahead_load``)
 ``u_slicer.decision_erased``              1     ``clk``         0      zeroes the decision memory byte
 ========================================  ====  ==============  =====  ======================================
 

@@ -10,18 +10,24 @@ diff -ruN a/rtl/carrier_window.sv b/rtl/carrier_window.sv
  
    // Output credits
    output logic                         credit_release,
-@@ -125,9 +127,11 @@
-     if (!rst_n) begin
-       working_layer_mod <= '0;
-       working_layer_map <= '0;
-+      working_threshold <= '0;
-     end else begin
-       working_layer_mod <= layer_mod;
-       working_layer_map <= layer_map;
-+      working_threshold <= erasure_threshold;
+@@ -131,6 +133,17 @@
      end
    end
  
++  // The erasure threshold's working copy loads at the same symbol start,
++  // on the free-running clock with the gate's enable, since the leaves
++  // below the configuration gate have no room for more registers.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      working_threshold <= '0;
++    end else if (symbol_start) begin
++      working_threshold <= erasure_threshold;
++    end
++  end
++
+   // ----------------------------------------------------------------
+   // Request tags, aligned with the read data four cycles later
+   // ----------------------------------------------------------------
 diff -ruN a/rtl/ici_canceller.sv b/rtl/ici_canceller.sv
 --- a/rtl/ici_canceller.sv
 +++ b/rtl/ici_canceller.sv
@@ -118,7 +124,7 @@ diff -ruN a/rtl/slicer.sv b/rtl/slicer.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -153,6 +159,22 @@
+@@ -153,6 +159,24 @@
      .gated_clk (ahead_clk)
    );
  
@@ -127,11 +133,13 @@ diff -ruN a/rtl/slicer.sv b/rtl/slicer.sv
 +  // of this stage, so the slicer keeps its own copy, loaded by the pass-1
 +  // carriers. Carrier 0 still compares against the previous copy, which is
 +  // harmless because its pass-1 decision is fed back as zero and is never
-+  // read back as a higher neighbour.
-+  always_ff @(posedge ahead_clk or negedge rst_n) begin
++  // read back as a higher neighbour. The new registers of this stage run on
++  // the free-running clock with the stage gate's enable, since the leaves
++  // below that gate have no room for more registers.
++  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      feedback_threshold <= '0;
-+    end else if (coupling_pass == 2'd1) begin
++    end else if (ahead_load && coupling_pass == 2'd1) begin
 +      feedback_threshold <= working_threshold;
 +    end
 +  end
@@ -141,17 +149,29 @@ diff -ruN a/rtl/slicer.sv b/rtl/slicer.sv
    always_ff @(posedge ahead_clk) begin
      multiples_re     <= odd_multiples(coupling_c1s[0]);
      multiples_im     <= odd_multiples(coupling_c1s[1]);
-@@ -162,7 +184,8 @@
+@@ -162,7 +186,7 @@
      ahead_index      <= coupling_index;
      ahead_type       <= coupling_type;
      ahead_modulation <= coupling_modulation;
 -    ahead_zero       <= (coupling_pass == 2'd1) & ((coupling_type == TYPE_DATA) | (coupling_type == TYPE_CONTROL));
 +    ahead_zero       <= ((coupling_pass == 2'd1) & ((coupling_type == TYPE_DATA) | (coupling_type == TYPE_CONTROL))) | ((coupling_type == TYPE_DATA) & below_threshold);
-+    ahead_erased     <= (coupling_type == TYPE_DATA) & below_threshold;
      ahead_output     <= (coupling_pass == 2'd3) & (coupling_type == TYPE_DATA);
      ahead_gs         <= coupling_gs;
      ahead_csw        <= coupling_csw;
-@@ -275,6 +298,7 @@
+@@ -171,6 +195,12 @@
+     ahead_last       <= coupling_last;
+   end
+ 
++  always_ff @(posedge clk) begin
++    if (ahead_load) begin
++      ahead_erased <= (coupling_type == TYPE_DATA) & below_threshold;
++    end
++  end
++
+   // ----------------------------------------------------------------
+   // Decision loop, cycle A: u = W - C1s x(k-1)
+   // ----------------------------------------------------------------
+@@ -275,6 +305,7 @@
    logic [7:0]  decision_re;
    logic [7:0]  decision_im;
    logic        decision_zero;
@@ -159,7 +179,7 @@ diff -ruN a/rtl/slicer.sv b/rtl/slicer.sv
    logic [11:0] decision_index;
    logic [1:0]  decision_type;
  
-@@ -365,17 +389,19 @@
+@@ -365,17 +396,19 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -189,7 +209,7 @@ diff -ruN a/rtl/slicer.sv b/rtl/slicer.sv
      end
    end
  
-@@ -433,9 +459,11 @@
+@@ -433,9 +466,11 @@
    logic [8:0]  read_address;
    logic [63:0] byte_mask;
  

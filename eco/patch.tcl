@@ -383,11 +383,70 @@ proc relax {rounds} {
             set position($inst) [list $x $y]
         }
     }
-    foreach inst $movable { if {![llength $position($inst)]} { set position($inst) $centre } }
+    foreach inst $movable {
+        if {![llength $position($inst)]} { set position($inst) $centre }
+        set position($inst) [clear_of_macros $position($inst)]
+    }
 }
 
 proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# A connection between two points is open when no macro lies in the box
+# that they span. The routing layers over an SRAM carry only the grid's
+# straps across its width, so a wire that must cross one lengthwise has
+# no track for it.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+# A point inside a macro goes to the nearest side that leads into the
+# core and not into another macro, a row height beyond it.
+proc clear_of_macros {point} {
+    global macro_boxes core_box row_height
+    lassign $point x y
+    set step $row_height
+    foreach box $macro_boxes {
+        lassign $box mx0 my0 mx1 my1
+        if {!($x > $mx0 && $x < $mx1 && $y > $my0 && $y < $my1)} continue
+        set best {}
+        foreach candidate [list [list [expr {$mx0 - $step}] $y] [list [expr {$mx1 + $step}] $y] \
+                                [list $x [expr {$my0 - $step}]] [list $x [expr {$my1 + $step}]]] {
+            lassign $candidate cx cy
+            lassign $core_box cx0 cy0 cx1 cy1
+            if {$cx < $cx0 || $cx > $cx1 || $cy < $cy0 || $cy > $cy1} continue
+            set blocked 0
+            foreach other $macro_boxes {
+                lassign $other ox0 oy0 ox1 oy1
+                if {$cx > $ox0 && $cx < $ox1 && $cy > $oy0 && $cy < $oy1} { set blocked 1; break }
+            }
+            if {$blocked} continue
+            set far [distance $candidate $point]
+            if {![llength $best] || $far < [lindex $best 0]} { set best [list $far $candidate] }
+        }
+        if {[llength $best]} { return [lindex $best 1] }
+    }
+    return $point
+}
+
+proc open_between {a b} {
+    global macro_boxes
+    lassign $a xa ya
+    lassign $b xb yb
+    set x0 [expr {min($xa, $xb)}]; set x1 [expr {max($xa, $xb)}]
+    set y0 [expr {min($ya, $yb)}]; set y1 [expr {max($ya, $yb)}]
+    foreach box $macro_boxes {
+        lassign $box mx0 my0 mx1 my1
+        if {$x0 < $mx1 && $mx0 < $x1 && $y0 < $my1 && $my0 < $y1} { return 0 }
+    }
+    return 1
 }
 
 # Sources with several equal nets take the one whose driver is nearest.
@@ -457,12 +516,13 @@ foreach inst [dict keys $new_flops] {
     set index 0
     foreach leaf [dict get $leaves $clock] {
         lassign $leaf net loads point
-        if {$loads < $leaf_size && (![llength $best] || [distance $point $position($inst)] < [lindex $best 0])} {
+        if {$loads < $leaf_size && [open_between $point $position($inst)] &&
+            (![llength $best] || [distance $point $position($inst)] < [lindex $best 0])} {
             set best [list [distance $point $position($inst)] $index]
         }
         incr index
     }
-    if {![llength $best]} { error "no clock leaf of $clock has room for [$inst getName]" }
+    if {![llength $best]} { error "no clock leaf of $clock has room for [$inst getName] without crossing a macro" }
     set index [lindex $best 1]
     lassign [lindex [dict get $leaves $clock] $index] net loads point
     dict set leaves $clock [lreplace [dict get $leaves $clock] $index $index [list $net [incr loads] $point]]
@@ -648,7 +708,7 @@ dict for {index entry} $chains {
 }
 
 # Scan enable from the nearest leaf of the scan_en tree of the flop's
-# clock that has room
+# clock that has room and no macro between it and the flop
 set enable_leaves {}
 foreach inst [$block getInsts] {
     if {![string match scan_en_leaf_* [$inst getName]]} continue
@@ -668,12 +728,13 @@ foreach inst [dict keys $new_flops] {
     set index 0
     foreach leaf $enable_leaves {
         lassign $leaf net loads point leaf_clock
-        if {$leaf_clock eq $clock && $loads < $leaf_size && (![llength $best] || [distance $point $position($inst)] < [lindex $best 0])} {
+        if {$leaf_clock eq $clock && $loads < $leaf_size && [open_between $point $position($inst)] &&
+            (![llength $best] || [distance $point $position($inst)] < [lindex $best 0])} {
             set best [list [distance $point $position($inst)] $index]
         }
         incr index
     }
-    if {![llength $best]} { error "no scan_en leaf on $clock has room for [$inst getName]" }
+    if {![llength $best]} { error "no scan_en leaf on $clock has room for [$inst getName] without crossing a macro" }
     lassign [lindex $enable_leaves [lindex $best 1]] net loads point leaf_clock
     set enable_leaves [lreplace $enable_leaves [lindex $best 1] [lindex $best 1] [list $net [incr loads] $point $leaf_clock]]
     [$inst findITerm SCE] connect $net

@@ -27,18 +27,42 @@ proc report {line} {
 # Nets of the patch
 # ================================================================
 # The patch was made in a session of its own, so the incremental router
-# is told of its nets by taking one pin of each off and back on.
+# has to be told of its nets. Taking one pin of each off and back on left
+# most new nets without a route guide, and the detailed router then left
+# them open (197 nets in the first erasure trial). A net that has no wire
+# is therefore made again, under its name and with its pins, once the
+# incremental router is listening, as the resizer makes its own nets; a
+# net that has wires keeps them until it is routed again below.
 set handle [open $build_dir/4_patch.nets]
-set patch_nets [lmap name [split [string trim [read $handle]] \n] {$block findNet $name}]
+set patch_names [split [string trim [read $handle]] \n]
 close $handle
 
 global_route -start_incremental
-foreach net $patch_nets {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} continue
-    $iterm disconnect
-    $iterm connect $net
+set patch_nets {}
+set remade 0
+foreach name $patch_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "patched net $name is not in the database" }
+    if {[$net getWire] ne "NULL" || [llength [$net getBTerms]]} {
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend patch_nets $net
+        continue
+    }
+    set iterms [$net getITerms]
+    set type [$net getSigType]
+    foreach iterm $iterms { $iterm disconnect }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    foreach iterm $iterms { $iterm connect $net }
+    lappend patch_nets $net
+    incr remade
 }
+puts "$remade patched nets made again for the incremental router"
 
 # ================================================================
 # Repair of the new cells
@@ -127,6 +151,8 @@ foreach net [dict keys $touched] {
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
+check_guides
+
 # ================================================================
 # Detailed route and fill
 # ================================================================
@@ -134,7 +160,7 @@ route_details
 filler_placement $fillers
 connect_supplies
 check_placement -verbose
-write_db $build_dir/5_route.odb
+write_db $build_dir/5_2_route.odb
 
 report [format "repair added  %6d cells" $added]
 report [format "repair resized %5d cells, moved %d start cells" $resized $moved]
@@ -143,9 +169,9 @@ report [format "nets rerouted %6d" $rerouted]
 # ================================================================
 # Reports
 # ================================================================
-read_extraction $build_dir/5_route.odb
-report_stage 5_route
-set handle [open $reports/5_route.txt a]
+read_extraction $build_dir/5_2_route.odb
+report_stage 5_2_route
+set handle [open $reports/5_2_route.txt a]
 foreach corner {slow fast} {
     foreach {kind delay} {setup max hold min} {
         puts $handle "\nworst $kind paths through new flops at $corner"

@@ -22,49 +22,6 @@ read_extraction $build_dir/5_1_route.odb
 report_stage 5_2_extracted
 
 # ================================================================
-# Buffers at SRAM pins and overloaded drivers
-# ================================================================
-# The resizer places its buffers on estimates that miss the detours of
-# the channels. A net that breaks a slew limit at SRAM inputs gets a
-# buffer in each channel that it reaches, amid the SRAM pins that face
-# the channel, and one beside a weak driver, which would otherwise drive
-# the wire to every channel. A driver over its load limit gets a buffer
-# beside it.
-# Pins named in a report of limit violations at the slow corner
-proc violators {check} {
-    sta::redirect_string_begin
-    report_check_types $check -violators -corner slow -digits 4
-    set text [sta::redirect_string_end]
-    set pins {}
-    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
-        regexp {^(.*)/([^/]+)$} $name -> instance pin
-        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $instance]]
-        if {$inst ne "NULL"} { lappend pins [$inst findITerm $pin] }
-    }
-    return $pins
-}
-
-proc pin_point {iterm} {
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc buffer_loads {net iterms x y} {
-    set block [ord::get_db_block]
-    set name pin_buffer_[incr ::pin_buffers]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
-    $inst setLocation [expr {round($x)}] [expr {round($y)}]
-    $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_net]
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $output
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $output
-    }
-}
-
-# ================================================================
 # Repair
 # ================================================================
 # Every net whose pins change, and every net of a cell that repair
@@ -82,6 +39,13 @@ set weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
 set delay_cells  {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use [concat $weak_buffers $delay_cells]
 global_route -start_incremental
+# Buffers at SRAM pins and overloaded drivers:
+# the resizer places its buffers on estimates that miss the detours of
+# the channels. A net that breaks a slew limit at SRAM inputs gets a
+# buffer in each channel that it reaches, amid the SRAM pins that face
+# the channel, and one beside a weak driver, which would otherwise drive
+# the wire to every channel. A driver over its load limit gets a buffer
+# beside it.
 # SRAM inputs are taken from 0.45 ns at slow, three quarters of their
 # limit, SRAM outputs from 55 fF of their 64 fF and other drivers from
 # 0.27 pF, since the nets are routed again after this.
@@ -165,40 +129,7 @@ route_details
 filler_placement $fillers
 connect_supplies
 check_placement -verbose
-write_db $build_dir/5_route.odb
+write_db $build_dir/5_2_route.odb
 
-# ================================================================
-# Reports
-# ================================================================
-read_extraction $build_dir/5_route.odb
-report_stage 5_route
-
-# Hold cells whose fan-out reaches an SRAM pin, through further buffers
-proc reaches_sram {inst} {
-    set nets [list [[$inst findITerm X] getNet]]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {[$master isBlock]} { return 1 }
-            if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
-                lappend nets [[[$iterm getInst] findITerm X] getNet]
-            }
-        }
-    }
-    return 0
-}
-
-set hold_cells 0
-set sram_hold_cells 0
-foreach inst [$block getInsts] {
-    if {![string match hold* [$inst getName]]} continue
-    incr hold_cells
-    if {[reaches_sram $inst]} { incr sram_hold_cells }
-}
-set summary "hold cells $hold_cells, of which $sram_hold_cells reach an SRAM pin"
-puts $summary
-set handle [open $reports/5_route.txt a]
-puts $handle $summary
-close $handle
+# The stage's timing is reported by the next one, which reads the
+# extraction of these wires.

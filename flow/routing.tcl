@@ -46,3 +46,52 @@ proc read_extraction {database} {
         read_spef -corner $corner $build_dir/5_route_$corner.spef
     }
 }
+
+# ================================================================
+# Limit violations and buffers
+# ================================================================
+# Pins named in a report of limit violations at the slow corner
+proc violators {check} {
+    sta::redirect_string_begin
+    report_check_types $check -violators -corner slow -digits 4
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
+        regexp {^(.*)/([^/]+)$} $name -> instance pin
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $instance]]
+        if {$inst ne "NULL"} { lappend pins [$inst findITerm $pin] }
+    }
+    return $pins
+}
+
+proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc buffer_loads {net iterms x y {prefix pin_buffer_}} {
+    set block [ord::get_db_block]
+    set name $prefix[incr ::pin_buffers]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+    }
+}
+
+# After an incremental global route, every signal net with two pins or
+# more has a wire or a guide, or the detailed router would leave it open.
+proc check_guides {} {
+    set unguided {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL" && ![llength [$net getGuides]]} { lappend unguided [$net getName] }
+    }
+    if {[llength $unguided]} { error "[llength $unguided] nets have neither wire nor guide: [lrange $unguided 0 9]" }
+}

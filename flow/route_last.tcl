@@ -1,0 +1,124 @@
+# ----------------------------------------------------------------
+# route_last.tcl  Last limit violations on the routed wires
+# ----------------------------------------------------------------
+
+# Routing the repaired nets again can lengthen a net beyond what its
+# driver may load: in R15 two scan flops drove 0.31 and 0.37 pF of
+# detoured wire against their limit of 0.30 pF. This stage reads the
+# extraction of 5_2_route, and each driver still over its Liberty
+# capacitance or slew limit at the slow corner gets a buffer beside it.
+# Every other cell is locked, and only the nets of the new buffers are
+# routed again. The base flow and each ECO run it last, before the final
+# database. LAST_PREFIX names the new buffers, so that a later revision
+# adds its own.
+source flow/common.tcl
+source flow/routing.tcl
+if {[info exists ::env(ECO_THREADS)]} { set thread_count $::env(ECO_THREADS) }
+set_thread_count $thread_count
+load_checkpoint 5_2_route
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing
+
+set block  [ord::get_db_block]
+set prefix [expr {[info exists ::env(LAST_PREFIX)] ? $::env(LAST_PREFIX) : "last_buffer_"}]
+read_extraction $build_dir/5_2_route.odb
+
+# ================================================================
+# Drivers over a limit
+# ================================================================
+# A capacitance violation names the driver, a slew violation a pin on
+# the net. Clock nets belong to the tree, which no stage after it
+# changes, and are left to the sign-off check.
+proc limit_drivers {} {
+    set drivers {}
+    foreach iterm [concat [violators -max_capacitance] [violators -max_slew]] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} { dict set drivers $driver 1 }
+    }
+    dict keys $drivers
+}
+
+set drivers [limit_drivers]
+puts "[llength $drivers] drivers over a limit on the routed wires"
+set pin_buffers 0
+if {[llength $drivers]} {
+    remove_fillers
+    set status {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set status $inst PLACED
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    global_route -start_incremental
+    set touched {}
+    foreach driver $drivers {
+        set net [$driver getNet]
+        set loads [lmap load [$net getITerms] { if {[$load isOutputSignal]} continue; set load }]
+        buffer_loads $net $loads {*}[pin_point $driver] $prefix
+        puts "buffer $prefix$pin_buffers beside [[$driver getInst] getName]/[[$driver getMTerm] getName] for [llength $loads] loads"
+        dict set touched $net 1
+        dict set touched [$block findNet $prefix${pin_buffers}_net] 1
+    }
+    detailed_placement
+    dict for {inst placement} $status { $inst setPlacementStatus $placement }
+    foreach net [dict keys $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -congestion_report_file $reports/congestion_last.rpt
+    check_guides
+    route_details
+    filler_placement $fillers
+    connect_supplies
+    check_placement -verbose
+    write_db $build_dir/5_route.odb
+    read_extraction $build_dir/5_route.odb
+} else {
+    write_db $build_dir/5_route.odb
+}
+puts "$pin_buffers buffers added after routing"
+
+# ================================================================
+# Reports
+# ================================================================
+report_stage 5_route
+set left [limit_drivers]
+puts "[llength $left] drivers still over a limit"
+
+# Hold cells whose fan-out reaches an SRAM pin, through further buffers
+proc reaches_sram {inst} {
+    set nets [list [[$inst findITerm X] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} { return 1 }
+            if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
+                lappend nets [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+    }
+    return 0
+}
+
+set hold_cells 0
+set sram_hold_cells 0
+foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    incr hold_cells
+    if {[reaches_sram $inst]} { incr sram_hold_cells }
+}
+set handle [open $reports/5_route.txt a]
+foreach line [list "buffers added after routing $pin_buffers, drivers still over a limit [llength $left]" \
+                   "hold cells $hold_cells, of which $sram_hold_cells reach an SRAM pin"] {
+    puts $line
+    puts $handle $line
+}
+close $handle

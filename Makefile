@@ -39,6 +39,7 @@ DETAIL_INPUTS    := flow/detail_place.tcl $(SETTINGS) $(BUILD_DIR)/3_1_global_pl
 CTS_INPUTS       := flow/cts.tcl $(SETTINGS) $(BUILD_DIR)/3_2_detail_place.odb
 ROUTE_INPUTS     := flow/route.tcl flow/routing.tcl $(SETTINGS) $(BUILD_DIR)/4_cts.odb
 REPAIR_INPUTS    := flow/route_repair.tcl flow/routing.tcl flow/extract.tcl $(SETTINGS) $(BUILD_DIR)/5_1_route.odb
+LAST_INPUTS      := flow/route_last.tcl flow/routing.tcl flow/extract.tcl $(SETTINGS) $(BUILD_DIR)/5_2_route.odb
 FINAL_INPUTS     := flow/final.tcl flow/gds.py $(SETTINGS) $(BUILD_DIR)/5_route.odb
 
 # A stage is redone when the content of its inputs changes. Each stamp
@@ -127,8 +128,14 @@ $(BUILD_DIR)/5_1_route.odb: $(BUILD_DIR)/5_1_route.stamp
 
 $(BUILD_DIR)/5_2_repair.stamp: $(REPAIR_INPUTS) FORCE
 	$(stamp)
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_2_repair.stamp
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_2_repair.stamp
 	$(call run_stage,5_2_repair,$(OPENROAD) flow/route_repair.tcl)
+
+$(BUILD_DIR)/5_3_last.stamp: $(LAST_INPUTS) FORCE
+	$(stamp)
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_3_last.stamp
+	$(call run_stage,5_3_last,$(OPENROAD) flow/route_last.tcl)
+	@grep -h -E "^(buffers added|hold cells)" $(BUILD_DIR)/reports/5_route.txt
 
 $(BUILD_DIR)/6_final.stamp: $(FINAL_INPUTS) FORCE
 	$(stamp)
@@ -170,6 +177,7 @@ FINAL_DIR   ?= build/eco/rounding
 HANDOFF_DIR := build/handoff
 
 $(eval $(call revision_views,$(FINAL_DIR)))
+$(eval $(call revision_views,$(ECO_DIR)/erasure))
 
 define handoff_copy
 	@rm -rf $(HANDOFF_DIR)/$(2)
@@ -251,26 +259,77 @@ ci:
 # ================================================================
 # Sign-off
 # ================================================================
-# The sign-off command first, since the clock check reads its
-# parasitics, then the project's own checks with their bad inputs.
-OWN_CHECKS := check-scan check-scan-case check-utilization check-utilization-case check-clocks check-clocks-case \
-              check-reserves check-reserves-case check-pins check-pins-case
+# The base is built, then both ECOs on its routed database, then the
+# views of every revision. The three configurations are judged side by
+# side, five cores each. Each revision's own checks follow its sign-off
+# run, since the clock and reserve checks read its parasitics; the bad
+# inputs of the own checks run once, on the base. A revision's summary
+# names every step that failed.
+REVISIONS     := base erasure rounding
+SIGNOFF_CORES := 5
+OWN_CHECKS    := check-scan check-utilization check-clocks check-reserves check-pins
+OWN_CASES     := check-scan-case check-utilization-case check-clocks-case check-reserves-case check-pins-case
 
-signoff: final views
-	@passed=0; failed=0; \
-	for step in signoff-run $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); \
-	    else \
-	        failed=$$((failed + 1)); echo "FAIL $$step"; \
-	    fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-
-# make signoff writes its figures to runs/signoff.csv; a side run clears
-# SIGNOFF_FLAGS.
+# make signoff writes each configuration's figures to runs/signoff.csv;
+# a side run clears SIGNOFF_FLAGS.
 SIGNOFF_FLAGS ?= --record
+
+# Per revision: configuration, sign-off folder, routed build, checks
+# folder, design description and the reserves that its ECO spends.
+rev_config_base      := $(CONFIG)
+rev_config_erasure   := signoff/$(DESIGN)_erasure.toml
+rev_config_rounding  := signoff/$(DESIGN)_rounding.toml
+rev_out_base         := build/signoff-$(DESIGN)
+rev_out_erasure      := build/signoff-$(DESIGN)-erasure
+rev_out_rounding     := build/signoff-$(DESIGN)-rounding
+rev_build_base       := $(BUILD_DIR)
+rev_build_erasure    := $(ECO_DIR)/erasure
+rev_build_rounding   := $(ECO_DIR)/rounding
+rev_checks_base      := build/checks
+rev_checks_erasure   := build/checks-erasure
+rev_checks_rounding  := build/checks-rounding
+rev_design_base      := $(DESIGN_JSON)
+rev_design_erasure   := $(ECO_DIR)/erasure/src/design.json
+rev_design_rounding  := $(ECO_DIR)/rounding/src/design.json
+rev_reserves_base    :=
+rev_reserves_erasure := LOOP_RESERVE=0
+rev_reserves_rounding:= LOOP_RESERVE=0 ROUNDING_RESERVE=0
+rev_steps_base       := $(OWN_CHECKS) $(OWN_CASES)
+rev_steps_erasure    := $(OWN_CHECKS)
+rev_steps_rounding   := $(OWN_CHECKS)
+
+signoff: final views eco $(ECO_DIR)/erasure/views/$(DESIGN).lef $(FINAL_DIR)/views/$(DESIGN).lef
+	@rm -f $(foreach r,$(REVISIONS),build/signoff-summary-$(r).txt)
+	@$(MAKE) --no-print-directory -k -j 3 $(addprefix signoff-revision-,$(REVISIONS)); status=$$?; \
+	echo "== sign-off summary"; cat $(foreach r,$(REVISIONS),build/signoff-summary-$(r).txt) 2>/dev/null; \
+	for r in $(REVISIONS); do [ -f build/signoff-summary-$$r.txt ] || { echo "$$r: no summary"; status=1; }; done; \
+	exit $$status
+
+# One revision: its sign-off run, then its own checks with its folders.
+define signoff_revision
+.PHONY: signoff-revision-$(1) signoff-run-$(1)
+signoff-revision-$(1):
+	@passed=0; failed=0; failures=; \
+	for step in signoff-run-$(1) $$(rev_steps_$(1)); do \
+	    if [ $$$$step = signoff-run-$(1) ]; then \
+	        $$(MAKE) --no-print-directory $$$$step; \
+	    else \
+	        $$(rev_reserves_$(1)) $$(MAKE) --no-print-directory $$$$step \
+	            ROUTED=$$(rev_build_$(1))/6_final.odb SCAN_SOURCE=$$(rev_build_$(1))/6_final.v \
+	            SCAN_DATABASE=$$(rev_build_$(1))/6_final.odb CHECKS_DIR=$$(rev_checks_$(1)) \
+	            PARASITICS=$$(rev_out_$(1))/parasitics PIN_DESIGN=$$(rev_design_$(1)); \
+	    fi && passed=$$$$((passed + 1)) || { failed=$$$$((failed + 1)); failures="$$$$failures $$$$step"; }; \
+	done; \
+	echo "$(1): $$$$passed passed, $$$$failed failed$$$${failures:+:$$$$failures}" > build/signoff-summary-$(1).txt; \
+	test $$$$failed -eq 0
+
+signoff-run-$(1):
+	signoff run $$(rev_config_$(1)) -j $$(SIGNOFF_CORES) $$(SIGNOFF_FLAGS) --out $$(rev_out_$(1))
+endef
+
+$(foreach r,$(REVISIONS),$(eval $(call signoff_revision,$(r))))
+
+# The base configuration alone, on every core
 signoff-run:
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff-$(DESIGN)
 

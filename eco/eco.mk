@@ -67,12 +67,20 @@ $(ECO_DIR)/$(1)/4_patch.odb: $(ECO_DIR)/$(1)/4_patch.stamp
 	@grep -E "^(cells|nets|new flop)" $(ECO_DIR)/$(1)/summary.txt
 
 # Incremental routing
-$(ECO_DIR)/$(1)/5_route.stamp: eco/route.tcl flow/routing.tcl flow/extract.tcl flow/common.tcl flow/settings.tcl \
+$(ECO_DIR)/$(1)/5_2_route.stamp: eco/route.tcl flow/routing.tcl flow/extract.tcl flow/common.tcl flow/settings.tcl \
         constraints/func.sdc constraints/flow.sdc $(ECO_DIR)/$(1)/4_patch.odb FORCE
 	$$(eco_stamp)
-$(ECO_DIR)/$(1)/5_route.odb: $(ECO_DIR)/$(1)/5_route.stamp
-	$$(call eco_stage,$(1),5_route,ECO_PREFIX=$(5) ECO_THREADS=$(ECO_THREADS) BUILD_DIR=$(ECO_DIR)/$(1) $(ECO_OPENROAD) eco/route.tcl)
+$(ECO_DIR)/$(1)/5_2_route.odb: $(ECO_DIR)/$(1)/5_2_route.stamp
+	$$(call eco_stage,$(1),5_2_route,ECO_PREFIX=$(5) ECO_THREADS=$(ECO_THREADS) BUILD_DIR=$(ECO_DIR)/$(1) $(ECO_OPENROAD) eco/route.tcl)
 	@grep -E "^(repair|nets rerouted|setup)" $(ECO_DIR)/$(1)/summary.txt
+
+# Last limit violations on the routed wires, with the base flow's stage
+$(ECO_DIR)/$(1)/5_3_last.stamp: flow/route_last.tcl flow/routing.tcl flow/extract.tcl flow/common.tcl flow/settings.tcl \
+        constraints/func.sdc constraints/flow.sdc $(ECO_DIR)/$(1)/5_2_route.odb FORCE
+	$$(eco_stamp)
+$(ECO_DIR)/$(1)/5_route.odb: $(ECO_DIR)/$(1)/5_3_last.stamp
+	$$(call eco_stage,$(1),5_3_last,LAST_PREFIX=$(5)last_ ECO_THREADS=$(ECO_THREADS) BUILD_DIR=$(ECO_DIR)/$(1) $(ECO_OPENROAD) flow/route_last.tcl)
+	@grep -h -E "^(buffers added|setup wns)" $(ECO_DIR)/$(1)/reports/5_route.txt $(ECO_DIR)/$(1)/logs/5_3_last.log | head -3
 
 # Final database, netlist and GDS with the base script
 $(ECO_DIR)/$(1)/6_final.stamp: flow/final.tcl flow/gds.py flow/common.tcl flow/settings.tcl $(ECO_DIR)/$(1)/5_route.odb FORCE

@@ -7,6 +7,7 @@ CHECKS_OPENROAD := openroad -exit -no_init -threads 4
 
 ROUTED          ?= $(BUILD_DIR)/6_final.odb
 PARASITICS      ?= build/signoff-$(DESIGN)/parasitics
+PIN_DESIGN      ?= $(DESIGN_JSON)
 SCAN_SOURCE     ?= $(if $(wildcard $(BUILD_DIR)/6_final.v),$(BUILD_DIR)/6_final.v,$(BUILD_DIR)/4_cts.odb)
 SCAN_DATABASE   ?= $(if $(wildcard $(BUILD_DIR)/6_final.odb),$(BUILD_DIR)/6_final.odb,$(BUILD_DIR)/4_cts.odb)
 
@@ -63,7 +64,7 @@ check-scan-case:
 # The bench runs again with monitors bound inside the design, which the
 # sign-off bench does not allow.
 check-pins:
-	$(call check_verdict,check-pins,PIN_DIR=$(CHECKS_DIR)/pins scripts/pin_bench.sh)
+	$(call check_verdict,check-pins,PIN_DESIGN=$(PIN_DESIGN) PIN_DIR=$(CHECKS_DIR)/pins scripts/pin_bench.sh)
 
 # The decision memory enabled in every cycle without a write
 check-pins-case:

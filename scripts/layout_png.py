@@ -2,7 +2,11 @@
 # layout_png.py  Small PNG of a placed or routed database
 # ----------------------------------------------------------------
 # Usage: openroad -python -exit scripts/layout_png.py DATABASE.odb IMAGE.png
+# LAYOUT_START may name the database that an ECO started from: every cell
+# that is new, resized or moved against it, filler aside, is then drawn as
+# a green square.
 
+import os
 import struct
 import sys
 import zlib
@@ -54,6 +58,26 @@ for term in block.getBTerms():
             rows, columns = pixels(shape)
             pins[max(rows.start - 2, 0):rows.stop + 2, max(columns.start - 2, 0):columns.stop + 2] = True
 
+marked = numpy.zeros((height, width), dtype=bool)
+start_path = os.environ.get("LAYOUT_START", "")
+if start_path:
+    start = odb.dbDatabase.create()
+    odb.read_db(start, start_path)
+    before = {}
+    for inst in start.getChip().getBlock().getInsts():
+        if not inst.getMaster().isFiller():
+            before[inst.getName()] = (inst.getMaster().getName(), tuple(inst.getLocation()))
+    changed = 0
+    for inst in block.getInsts():
+        if inst.getMaster().isFiller():
+            continue
+        if before.get(inst.getName()) == (inst.getMaster().getName(), tuple(inst.getLocation())):
+            continue
+        changed += 1
+        rows, columns = pixels(inst.getBBox())
+        marked[max(rows.start - 2, 0):rows.stop + 2, max(columns.start - 2, 0):columns.stop + 2] = True
+    print(f"layout_png: {changed} cells new, resized or moved against {start_path}")
+
 # Averaged over 5 x 5 pixels, about 25 um
 padded  = numpy.pad(cells, 2, mode="edge")
 smooth  = sum(padded[i:i + height, j:j + width] for i in range(5) for j in range(5)) / 25.0
@@ -63,6 +87,7 @@ for channel, value in enumerate((40, 80, 190)):
     image[:, :, channel] = 255.0 - density * (255.0 - value)
 image[macros] = (200, 160, 40)
 image[pins]   = (200, 30, 30)
+image[marked] = (20, 190, 60)
 image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = (0, 0, 0)
 
 # PNG writer

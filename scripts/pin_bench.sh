@@ -3,10 +3,14 @@
 # pin_bench.sh  Testbench runs with the SRAM and clock-gate monitors
 # ----------------------------------------------------------------
 # Usage: scripts/pin_bench.sh [RTL folder]
+# PIN_DESIGN names the design description, by default the checkout's; an
+# ECO revision gives the one of its patched copy, whose bench files and
+# include folder the build then takes.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 rtl=${1:-rtl}
+design=${PIN_DESIGN:-design.json}
 out=${PIN_DIR:-build/checks/pins}
 sram_model=$FLOW_HOME/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 sram_core=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -17,7 +21,7 @@ fail() {
 }
 
 rm -rf "$out" && mkdir -p "$out"
-for file in "$sram_model" "$sram_core" tb/pin_monitors.sv scripts/scan_shift_gate.v; do
+for file in "$design" "$sram_model" "$sram_core" tb/pin_monitors.sv scripts/scan_shift_gate.v; do
   [ -f "$file" ] || fail "missing $file"
 done
 command -v verilator > /dev/null || fail "verilator is not on PATH"
@@ -28,24 +32,31 @@ command -v verilator > /dev/null || fail "verilator is not on PATH"
 # The monitors follow bench_pkg.sv, which they import.
 read -r -a design_files < <(python3 -c '
 import json, sys
-d = json.load(open("design.json"))
-print(" ".join(f.replace("rtl/", sys.argv[1] + "/", 1) for f in d["files"]))' "$rtl") || fail "design.json unreadable"
+d = json.load(open(sys.argv[2]))
+print(" ".join(f.replace("rtl/", sys.argv[1] + "/", 1) for f in d["files"]))' "$rtl" "$design") || fail "$design unreadable"
 read -r -a bench_files < <(python3 -c '
-import json
-d = json.load(open("design.json"))
+import json, sys
+d = json.load(open(sys.argv[1]))
 files = []
 for f in d["bench"]["files"]:
     files.append(f)
     if f.endswith("bench_pkg.sv"):
         files.append("tb/pin_monitors.sv")
-print(" ".join(files))') || fail "design.json has no bench files"
+print(" ".join(files))' "$design") || fail "$design has no bench files"
 mapfile -t runs < <(python3 -c '
-import json
-for run in json.load(open("design.json"))["bench"]["plusargs"]:
-    print(run)') || fail "design.json has no bench runs"
-[ ${#runs[@]} -gt 0 ] || fail "design.json lists no bench runs"
+import json, sys
+for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
+    print(run)' "$design") || fail "$design has no bench runs"
+[ ${#runs[@]} -gt 0 ] || fail "$design lists no bench runs"
 
 for file in "${design_files[@]}"; do [ -f "$file" ] || fail "missing $file"; done
+
+# Include folders: those of the described files first, then the
+# checkout's bench folder, which holds the monitors.
+includes=()
+for folder in $(for file in "${design_files[@]}" "${bench_files[@]}"; do dirname "$file"; done | awk '!seen[$0]++'); do
+  includes+=("-I$folder")
+done
 
 # ================================================================
 # Build
@@ -54,7 +65,7 @@ verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOP
     -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
     --Mdir "$out/obj" --cc --main --exe --prefix Vbench --top-module ici_canceller_tb -o bench \
     --x-initial unique --x-assign unique --output-groups 4 \
-    -Itb -I"$rtl" "$sram_model" "$sram_core" scripts/scan_shift_gate.v \
+    "${includes[@]}" -Itb "$sram_model" "$sram_core" scripts/scan_shift_gate.v \
     "${design_files[@]}" "${bench_files[@]}" > "$out/build.log" 2>&1 || fail "verilator failed, see $out/build.log"
 make -s -C "$out/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$out/compile.log" 2>&1 ||
   fail "compilation failed, see $out/compile.log"

@@ -28,18 +28,18 @@ reason = "the rounding ECO adds these flops on existing clock leaves, which the 
 # ================================================================
 # Change budget
 # ================================================================
-# The base revision holds 53,799 cells besides its filler, and the
-# erasure revision, this ECO's start, a few hundred more. One percent of
-# the base's cells, 537, bounds what the ECO may move, removes and
-# resizes, which is slightly tighter than one percent of the start.
+# The base revision held 52,729 placed cells besides its filler in R15,
+# and the erasure revision, this ECO's start, a few hundred more. One
+# percent of 52,700 cells, 527, bounds what the ECO may move, remove and
+# resize, which is slightly tighter than one percent of the start.
 [[goal]]
 figure = "cells_moved"
-max    = 537
+max    = 527
 
 [[goal]]
 figure = "cells_removed"
-max    = 537
+max    = 527
 
 [[goal]]
 figure = "cells_resized"
-max    = 537
+max    = 527

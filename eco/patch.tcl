@@ -339,8 +339,11 @@ foreach inst $movable { set position($inst) {} }
 
 # Points that pull a new cell: the driver of each input and the loads of
 # its output, at the place of a new cell or the pin of a start cell. A
-# flop counts only the driver of its data input, so that it sits beside
-# its fan-in.
+# flop counts only the loads of its output, so that it sits beside them.
+# A long wire then falls on the path into the flop, which in these
+# changes carries a register copy with most of the cycle to spare: with
+# the flops beside their fan-in, the slicer's threshold copy sat 1.5 mm
+# from its compare and the erasure trial missed setup by 1.15 ns.
 proc point_of {iterm} {
     global position
     set inst [$iterm getInst]
@@ -351,7 +354,7 @@ proc point_of {iterm} {
 proc neighbours {inst} {
     set points {}
     set iterms [$inst getITerms]
-    if {[$inst findITerm SCD] ne "NULL"} { set iterms [list [$inst findITerm D]] }
+    if {[$inst findITerm SCD] ne "NULL"} { set iterms [list [$inst findITerm Q]] }
     foreach iterm $iterms {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue

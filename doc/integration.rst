@@ -11,21 +11,38 @@ ICI Canceller Integration Notes
 
 ``ici_canceller`` is a hard block of the demodulator in IHP SG13G2. It is
 implemented flat, with 13 RM_IHPSG13_1P_512x64_c2_bm_bist macros inside, and
-its top cell in the GDS has the same name. The views handed over are listed
-below. Each is built by ``make`` from the repository.
+its top cell in the GDS has the same name. Two revisions are handed over. The
+base revision is the design at netlist freeze. The final revision carries two
+functional ECOs made on the base's routed database, erasure-gated feedback and
+then output rounding, and is the one that the chip is expected to use. The
+intermediate erasure revision is built and signed off too, but not handed
+over. Outline, pins, pin order, supply pins and macros are the same in every
+revision, so the chip's floorplan takes either without change.
+
+``make handoff`` builds the views of both revisions into ``build/handoff/base``
+and ``build/handoff/final``. The views are listed below.
 
 ==================  ===============================================  ==================
-View                Contents                                         Make target
+View                Contents                                         Built by
 ==================  ===============================================  ==================
-GDS                 layout with the kit's cell and SRAM layouts      ``final``
-netlist             Verilog of the routed design, scan inserted      ``final``
-DEF                 routed design                                    ``final``
+GDS                 layout with the kit's cell and SRAM layouts      ``final``, ``eco``
+netlist             Verilog of the routed design, scan inserted      ``final``, ``eco``
 LEF                 abstract with pins and obstructions              ``views``
 Liberty             timing model at the slow, typical, fast corners  ``views``
 SPEF                parasitics at the slow, typical, fast corners    ``views``
 SDC                 ``constraints/func.sdc``, ``shift.sdc``          committed
 pin order           ``flow/pins/south.order``, ``west.order``        committed
 ==================  ===============================================  ==================
+
+Each Liberty model is written in a session that loads only its own corner, so
+the fast model carries the fast clock-to-output delays. The corners are slow
+(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), and each
+SPEF has the capacitance of its corner, scaled from the kit's nominal
+extraction rules by 1.12, 1.0 and 0.88. The models are written from
+``func.sdc``, whose inputs are driven by ``sg13g2_buf_4``, and OpenROAD's
+model writer is known to count that driver into each arc from the clock pin.
+The size of that effect on these models has not been measured, so the chip
+should keep about 25 ps of hold margin at the block's inputs.
 
 2 Outline and Pins
 ==================
@@ -76,10 +93,15 @@ is free for the chip.
 
 The block's static IR drop is computed with feed points where the chip's
 TopMetal2 straps cross the block's TopMetal1 straps, assumed every 200 um, with
-VDD at y = 100 + 200k um and VSS at y = 200 + 200k um. The block holds its own
-drop to 3% of the supply on each rail. The drop of the chip's grid up to those
-points adds to the block's, so the chip must budget its share from the rest of
-its own limit.
+VDD at y = 100 + 200k um and VSS at y = 200 + 200k um. The chip must provide
+those straps, or a denser set, with vias to every TopMetal1 strap that they
+cross. The block holds its own drop to 3% of the supply on each rail. The drop
+of the chip's grid up to those points adds to the block's, so the chip must
+budget its share from the rest of its own limit.
+
+The GDS holds no metal fill. The chip's fill run must cover the block, and the
+chip's density checks must include it, because the block's sign-off DRC does
+not judge density.
 
 4 Clocks and Resets
 ===================
@@ -127,6 +149,18 @@ core reset synchronizer, and ``scan_en`` at 1 opens every clock gate and shifts
 the chains. Both clocks then run at 25 MHz. In operation ``scan_mode`` must be
 held at 0.
 
+Each ECO links its new flops into the chains on their clock, on the shortest
+chains first, so the chain lengths differ by revision as listed below. The
+test patterns of one revision do not fit another.
+
+==========  ============================  =========  ============
+Revision    Chains 0 to 6 (``clk``)       Chain 7    Scan flops
+==========  ============================  =========  ============
+base        829 to 830                    79         5,887
+erasure     834 to 835                    79         5,919
+final       834 to 835                    79         5,921
+==========  ============================  =========  ============
+
 7 Frozen Items
 ==============
 
@@ -148,3 +182,29 @@ outline         die 3,060 x 2,040 um, core as in section 2.1  none
 south pins      ``flow/pins/south.order``, 10.08 um pitch     none
 west pins       ``flow/pins/west.order``, 3.36 um pitch       none
 ==============  ============================================  ==============================
+
+8 Revisions
+===========
+
+The revisions differ only in the functions below. Software that writes CTRL
+must keep bits 25:16 in the erasure and final revisions, where they hold the
+erasure threshold. In the base revision those bits read as zero and a write
+to them has no effect. A threshold of 0, the reset value, gives exactly the
+base revision's decisions, so software written for the base revision works
+unchanged as long as it writes zeros there.
+
+==========  ==================================================  ===========================
+Revision    Change against the one before                       Register change
+==========  ==================================================  ===========================
+base        none                                                none
+erasure     a data carrier whose channel-state weight is below  CTRL bits 25:16, read and
+            the threshold feeds back zero in passes 2 and 3     write, reset 0
+final       the combined symbol is rounded half to even to 12   none
+            bits, with a clamp at +2,047 and -2,048, instead
+            of truncated
+==========  ==================================================  ===========================
+
+The rules of both changes are in the specification, sections 2.4, 3.3, 3.6,
+3.7 and 4, and in the interface description, sections 2.2, 3.1 and 3.2, each
+marked by revision. The timing models of the revisions differ slightly, so
+the chip must time each revision with that revision's own Liberty and SPEF.

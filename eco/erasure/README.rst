@@ -103,26 +103,32 @@ patterns now read back bits 25:16.
 5.1 Sign-off of the patched copy
 --------------------------------
 
-The patches were applied to a copy of the base checkout, and the bench,
-coverage and mutant checks were run there with a scratch configuration that
-includes the locked limits of the project, by
-``signoff run CONFIG --only bench,coverage,mutants -j 4``. The figures are
-given below.
+``make eco-erasure-synth`` writes the patched copy under the build folder, and
+the function checks of the revision were run on it with
+``signoff run signoff/ici_canceller_erasure.toml --only
+design,bench,coverage,mutants``. The figures below are from the second version
+of the patch, in which the new copies run on ``clk`` with an enable.
 
 ==========================  ==========================================================
 Check                       Result
 ==========================  ==========================================================
-bench                       12 of 12 runs pass, 5.1 s of simulation
+design                      14 of 14 items pass
+bench                       12 of 12 runs pass
 latency_cycles              16,892 (limit 18,000)
 carrier_cycles              2.0 (limit 2.0)
-coverage                    lines 100% (868 of 868), branches 99.7% (308 of 309)
+coverage                    lines 100%, branches 99.68%
 mutants, default draw       30 of 30 caught, control 18 of 20 (2 survivors in the
                             decision memory enable, base logic)
-mutants, draws 2 to 5       PASS in each, see section 5.3
 ==========================  ==========================================================
 
-Gate-level simulation, equivalence, timing and the layout checks were not run
-on this copy. They belong to the physical part of the ECO.
+The pin monitors of ``make check-pins`` pass in all 12 runs on this revision
+as well. Gate-level simulation, equivalence, timing and the layout checks
+belong to the revision's whole sign-off run, recorded in ``runs/``.
+
+Sections 5.3 and 5.4 were run on the first version of the patch, whose
+working and slicer copies ran on the gated clocks of their stages. The second
+version changes only how those copies are clocked, and those runs were not
+repeated on it.
 
 5.2 Base RTL
 ------------

@@ -15,6 +15,22 @@ set_routing
 
 set block   [ord::get_db_block]
 set prefix  $::env(ECO_PREFIX)
+
+# The SRAM abstract leaves gaps in its Metal2 and Metal4 obstructions, so
+# the global router takes them for vertical tracks across the array, and
+# the detailed router then jogs on Metal5 through the grid's straps (45
+# shorts in the erasure trial). Those layers are closed over each macro,
+# short of the pin edge, for the nets that this stage routes again.
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] / double($dbu) + 15}] [expr {[$box yMin] / double($dbu) + 15}] \
+                   [expr {[$box xMax] / double($dbu) - 15}] [expr {[$box yMax] / double($dbu) - 15}]]
+    foreach layer {Metal2 Metal4} {
+        set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
+    }
+}
 set summary [open $build_dir/summary.txt a]
 
 proc report {line} {

@@ -30,6 +30,7 @@ R11    -          repair stage, timing only   +0.339       0.0           +0.112 
 R12    cfbadfa    GDS, SIGNOFF PASS           +0.372       0.0           +0.111      0           0          878,257      r12-committed-flow-signoff
 R13    90a10fd    clean make signoff, PASS    +0.372       0.0           +0.111      0           0          878,257      r13-clean-signoff
 R14    018afc3    GDS, scan order trial       -            -             -           0           -          860,151      r14-scan-order-trial
+R15    46a7708    clean make signoff, FAIL    +0.171       0.0           +0.114      0           0          862,274      r15-scan-restitch-signoff
 =====  =========  ==========================  ===========  ============  ==========  ==========  =========  ===========  ==============
 
 From R07 on, the timing figures are sign-off's, on extracted parasitics with

@@ -122,7 +122,33 @@ mutants, default draw       30 of 30 caught, control 18 of 20 (2 survivors in th
 ==========================  ==========================================================
 
 The pin monitors of ``make check-pins`` pass in all 12 runs on this revision
-as well. Gate-level simulation, equivalence, timing and the layout checks
+as well. Two more mutant draws were run on each revision with ``--only
+mutants --seed N``, and every one passed, as listed below.
+
+==========  ========  ============  =============
+Revision    Draw      All modules   Control logic
+==========  ========  ============  =============
+erasure     seed 2    27 of 30      19 of 20
+erasure     seed 3    28 of 30      18 of 20
+final       seed 2    27 of 30      19 of 20
+final       seed 3    28 of 30      18 of 20
+==========  ========  ============  =============
+
+Every survivor of these draws lies in the base logic. Those of seed 2 are the
+base's survivors C, D, E and F (verification notes, section 6.2). Seed 3 leaves
+three that the base's draws did not, and no test was added for them in this
+change:
+
+* ``u_output_formatter.credit_return`` without its reset. The bench starts
+  every flop at zero, so the register reads as reset anyway. A random start
+  would show it, and the bench does not yet pass from a random start, which
+  is a listed weakness.
+* ``rst_n`` inverted, and ``scan_mode`` stuck at 0, in the reset bypass of
+  ``u_reset_sync`` that feeds the register file's request synchronizer. Both
+  act only with ``scan_mode`` at 1, which no functional run drives, and the
+  scan check shifts with the reset held inactive.
+
+Gate-level simulation, equivalence, timing and the layout checks
 belong to the revision's whole sign-off run, recorded in ``runs/``.
 
 Sections 5.3 and 5.4 were run on the first version of the patch, whose

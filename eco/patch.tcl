@@ -674,6 +674,15 @@ proc flop_clock {inst} {
     clock_of [[[$block findInst [odb_name $name]] findITerm CLK] getNet]
 }
 
+# A link is taken only where neither of its new nets crosses a macro, as
+# the inserted flop splits it: in the first erasure trial, links that ran
+# round an SRAM were split across it, and the router left 41 shorts there.
+proc place_of {iterm} {
+    global position
+    if {[info exists position([$iterm getInst])]} { return $position([$iterm getInst]) }
+    pin_point $iterm
+}
+
 set flop_chain {}
 foreach inst [dict keys $new_flops] {
     set clock [flop_clock $inst]
@@ -689,12 +698,17 @@ foreach inst [dict keys $new_flops] {
         if {[llength $members] != $shortest || [chain_clock $members] ne $clock} continue
         set place 0
         foreach member $members {
-            set far [distance [pin_point [$member findITerm SCD]] $position($inst)]
-            if {![llength $best] || $far < [lindex $best 0]} { set best [list $far $index $place] }
+            set here [place_of [$member findITerm SCD]]
+            set scan_net [[$member findITerm SCD] getNet]
+            set driver [$scan_net getFirstOutput]
+            set from [expr {$driver eq "NULL" ? [driver_point $scan_net] : [place_of $driver]}]
+            set far [distance $here $position($inst)]
+            if {[open_between $here $position($inst)] && [open_between $from $position($inst)] &&
+                (![llength $best] || $far < [lindex $best 0])} { set best [list $far $index $place] }
             incr place
         }
     }
-    if {![llength $best]} { error "no scan chain on $clock for [$inst getName]" }
+    if {![llength $best]} { error "no scan chain on $clock has a link for [$inst getName] that crosses no macro" }
     lassign $best far index place
     set members [lindex [dict get $chains $index] 0]
     set follower [lindex $members $place]

@@ -16,26 +16,6 @@ set_routing
 set block   [ord::get_db_block]
 set prefix  $::env(ECO_PREFIX)
 
-# The SRAM abstract leaves gaps in its Metal2 and Metal4 obstructions, so
-# the global router takes them for vertical tracks across the array, and
-# the detailed router then jogs on Metal5 through the grid's straps (44
-# shorts in the erasure trial).
-# Those layers are closed over each macro for the nets that this stage
-# routes again, all but 15 um at the pin edge, which faces south in R0 and
-# north in MX.
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] / double($dbu)}]
-    set y0 [expr {[$box yMin] / double($dbu)}]
-    set x1 [expr {[$box xMax] / double($dbu)}]
-    set y1 [expr {[$box yMax] / double($dbu)}]
-    if {[$inst getOrient] eq "MX"} { set y1 [expr {$y1 - 15}] } else { set y0 [expr {$y0 + 15}] }
-    foreach layer {Metal2 Metal4} {
-        set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment 1.0
-    }
-}
 set summary [open $build_dir/summary.txt a]
 
 proc report {line} {

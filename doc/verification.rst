@@ -414,3 +414,31 @@ loaded at every edge                           read
 clock of the combiner's stage-5 gate inverted  gate output rose 4.102 ns after the last
                                                ``clk`` edge
 =============================================  ==============================================
+
+7 Revisions
+===========
+
+The erasure and final revisions are verified with the testbench of their own
+patched copy, which make builds under ``build/eco/``. Each revision's sign-off
+configuration runs that bench with its cases, coverage and mutants, and the
+own pin monitors run on it as well. The runs that each revision adds or
+changes are listed below. The cases and the runs of each change on the
+unpatched revision are described in the change's README under ``eco/``.
+
+==========  ===========================  =================================================
+Revision    Run                          Drives and checks
+==========  ===========================  =================================================
+erasure     ``+test=erasure``            CTRL writes and reads of the threshold field, four
+                                         symbols with thresholds 60, 1,023, 0 and 341, each
+                                         written while the previous symbol is in flight,
+                                         and 13 symbols with the threshold write swept in
+                                         ``clk`` steps across the symbol start
+erasure     ``+test=ahb``                as in the base, with bits 25:16 of CTRL writable
+final       ``+test=stress``             the ``rounding`` case of ties, values beside a
+                                         half, +2,047.5, -2,048.5 and the clamp, ahead of
+                                         the stress symbols
+final       every run                    the expected soft symbols rounded half to even
+==========  ===========================  =================================================
+
+Every case of each change was also run once on the revision before it, where
+each failed as the change's README states.

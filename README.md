@@ -11,9 +11,9 @@ buffers and the decisions. Q is 1, chosen at the first synthesis.
 The base revision is **signed off**: run R13, `make signoff` from a clean
 checkout of commit 90a10fd, rebuilt every stage and gave SIGNOFF PASS (29
 checks), and every own check passed. The RTL, the outline and the pin order
-are frozen. Later commits re-stitch the scan chains after the clock tree,
-which cut the routed hold cells from 1,496 to 520 in trial R14; that flow has
-not yet been through a sign-off run, so the signed-off base stays R13's.
+are frozen. Release 1.0, the base and final revisions signed off from one
+`make signoff`, is **not yet declared**: the run that builds and judges both
+ECOs (R16) had not finished when this README was written.
 
 ![routed layout, cells in blue and SRAMs in gold](runs/layout.png)
 
@@ -56,28 +56,32 @@ lead. RTL freeze is declared in `doc/integration.rst`.
 
 Open:
 
-* R14: a clean `make signoff` of the flow with the scan chains re-stitched
-  after the tree (commit 018afc3 on); the trial build gave 520 hold cells
-  against 1,496, with no sign-off run yet (`runs/r14-scan-order-trial.rst`);
-* the ECOs: both changes are written as patches with passing benches
-  (`eco/erasure`, `eco/rounding`: 12 of 12 runs, mutants 30 of 30 and 18 of
-  20 each), and the ECO stages and both sign-off configurations are in
-  `eco/` and `signoff/`. No revision has been signed off. On the real erasure
-  patch the patch stage stops, because the ten flops of the threshold's
-  working copy sit behind the carrier window's configuration gate, whose four
-  leaves are full; a stand-in change went through every stage and passed
-  equiv, rtl and the change goals. `make handoff` is written; the final
-  revision's views wait for its layout;
-* mutants: the default draw catches 30 of 30 over all modules and 18 of 20 in
-  control logic, `--seed 2` 27 of 30 and 18 of 20. The survivors are
-  reasoned in full in `doc/verification.rst`, section 6. The monitors that
-  catch most of them at the SRAM and clock-gate pins run as an own check
-  (`make check-pins`, in CI), because the sign-off bench may not reach inside
-  the design;
+* R15, the clean `make signoff` of commit 46a7708 with the scan chains
+  re-stitched after the tree, gave SIGNOFF FAIL on `electrical` alone: two
+  scan flops drove 0.31 and 0.37 pF of detoured wire against 0.30 pF, and one
+  SRAM output 69 fF against 64 fF (`runs/r15-scan-restitch-signoff.rst`).
+  Hold cells fell from 1,496 to 520. The new stage `5_3_last` buffers such
+  drivers on the routed wires; on R15's database it added three buffers and
+  left no driver over a limit. No sign-off run has judged it yet;
+* the ECOs: the erasure patch now puts its new copies on `clk` with enables,
+  and the patch stage places all 32 flops. Trials on the routed base found
+  and fixed four faults of the ECO stages (new nets left unguided and open,
+  a flop placed 1.5 mm from its compare and 1.15 ns short, and scan-enable
+  leaves and scan links that crossed an SRAM, which left Metal5 shorts). No
+  revision has a sign-off run yet. The benches of both revisions pass (12 of
+  12 runs), with mutants 30 of 30 and 18 of 20 in the default draw and more
+  draws in `eco/erasure/README.rst`;
+* R16, `make signoff` of the base, both ECOs and the views of every revision,
+  started from an empty build folder and was moved forward twice to later
+  commits before its ECO stages ran, as those faults were fixed;
+* release 1.0, the README table of both revisions and review rows 5 and 10
+  wait for R16;
 * the bench fails from a random start state (`+verilator+rand+reset+2`,
   `reset_core +seed=6`: `sym_valid` high at cycle 0, before the first edge);
 * the clock tree spreads 0.42 ns at slow after routing, against the flow's
-  own window of 0.45 ns.
+  own window of 0.45 ns;
+* the own reserve check reads the ORFS platform's standard-cell Liberty,
+  release 0.1.3, while the kit holds 0.1.4.
 
 ## Layout of the repository
 
@@ -105,8 +109,10 @@ the `signoff` command, which is the project's sign-off.
 | Target | Result |
 |---|---|
 | `make final` | synthesis to GDS, with the final database, DEF and netlist |
-| `make views` | abstract (LEF), and a Liberty model and SPEF at the slow and fast corners |
-| `make signoff` | `final`, `views`, the whole `signoff run` and the own checks with their bad inputs |
+| `make views` | abstract (LEF), and a Liberty model and SPEF at the slow, typical and fast corners |
+| `make eco` | both ECOs on the routed base, each to its own GDS under `build/eco/` |
+| `make handoff` | views of the base and final revisions under `build/handoff/` |
+| `make signoff` | `final`, `views`, `eco` and the views of both ECO revisions, then the three configurations side by side, each with its own checks; the base also with their bad inputs |
 | `make ci` | the test command below |
 
 ## Test command

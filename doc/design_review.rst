@@ -68,7 +68,9 @@ The faults are listed below with their severity and fix.
      - Rounding goes in the formatter's last stage before the FIFO write, which
        keeps 2 ns, with a clamp at +2,047. The change adds its own guard and
        sticky logic.
-     - the rounding change's bench cases at ties, +2,047.5 and -2,048.5
+     - the rounding change's bench cases at ties, +2,047.5 and -2,048.5, and
+       run R16: the final revision gave SIGNOFF PASS with 1.69 ns left at
+       the FIFO write, of the 2.0 ns kept
    * - 6
      - With every input registered at the pin, a read's address phase reaches
        the slave one cycle late and the master takes stale data. A toggling
@@ -108,7 +110,10 @@ The faults are listed below with their severity and fix.
      - Decisions carry a zero code used in the base design, the channel-state
        weight reaches the stage ahead of the loop, and the leaves there drive
        at most six sinks.
-     - the erasure change's frozen check and its signed-off slack
+     - run R16: the erasure revision gave SIGNOFF PASS with its frozen
+       check, and the loop kept 1.22 ns in cycle A and 0.65 ns in cycle B.
+       The new copies went on ``clk`` leaves with enables, since the gated
+       leaves at the loop were full
    * - 11
      - After a lost bin, a restart that waits for the next symbol start finds
        the count already at 0, and every later symbol stays shifted.

@@ -31,6 +31,9 @@ R12    cfbadfa    GDS, SIGNOFF PASS           +0.372       0.0           +0.111 
 R13    90a10fd    clean make signoff, PASS    +0.372       0.0           +0.111      0           0          878,257      r13-clean-signoff
 R14    018afc3    GDS, scan order trial       -            -             -           0           -          860,151      r14-scan-order-trial
 R15    46a7708    clean make signoff, FAIL    +0.171       0.0           +0.114      0           0          862,274      r15-scan-restitch-signoff
+R16    ee8d8f4    base, SIGNOFF PASS          +0.171       0.0           +0.114      0           0          862,350      r16-release-signoff
+R16    ee8d8f4    erasure ECO, SIGNOFF PASS   +0.167       0.0           +0.091      0           0          866,450      r16-erasure-eco
+R16    ee8d8f4    final ECO, SIGNOFF PASS     +0.167       0.0           +0.091      0           0          868,914      r16-rounding-eco
 =====  =========  ==========================  ===========  ============  ==========  ==========  =========  ===========  ==============
 
 From R07 on, the timing figures are sign-off's, on extracted parasitics with

@@ -8,80 +8,96 @@ side by maximum ratio, slices per hierarchical layer and runs two
 decision-feedback passes. Thirteen 512 x 64 SRAMs hold two ping-pong symbol
 buffers and the decisions. Q is 1, chosen at the first synthesis.
 
-The base revision is **signed off**: run R13, `make signoff` from a clean
-checkout of commit 90a10fd, rebuilt every stage and gave SIGNOFF PASS (29
-checks), and every own check passed. The RTL, the outline and the pin order
-are frozen. Release 1.0, the base and final revisions signed off from one
-`make signoff`, is **not yet declared**: the run that builds and judges both
-ECOs (R16) had not finished when this README was written.
+**Release 1.0 is signed off.** Run R16, `make signoff` of the sources and
+flow of commit ee8d8f4, built the base revision from an empty build folder,
+then both ECOs on its routed database (erasure-gated feedback, then output
+rounding, which gives the final revision) and the views of every revision,
+and gave SIGNOFF PASS in all three configurations, with every own check
+passing. The run was stopped twice during the erasure ECO's routing and
+restarted in the same folder after fixes to the ECO stages, and stages whose
+inputs had not changed were kept by their stamps; the record
+`runs/r16-release-signoff.rst` gives the times and commits. An uninterrupted
+repeat from a clean clone has not been run.
 
-![routed layout, cells in blue and SRAMs in gold](runs/layout.png)
+![final revision, routed: cells in blue, SRAMs in gold](runs/layout.png)
 
-## Targets and results
+## Release 1.0: targets and results
 
-The table gives each target against the measured figure. Every figure comes
-from run R13 (commit 90a10fd), which equals R12 figure for figure, unless the
-source column says otherwise. Timing is at the slow
-corner (1.08 V, 125 C) in `func`, with 5% OCV and extracted parasitics; hold
-is the worst over both modes and all three corners.
+Every figure comes from run R16 unless the source column says otherwise.
+Timing is at the slow corner (1.08 V, 125 C) in `func`, with 5% OCV and
+extracted parasitics; hold is the worst over both modes and all three
+corners. The final revision carries both ECOs.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| core clock | 8.203 ns | 8.203 ns constrained | `constraints/func.sdc` |
-| setup slack | at least 0 | +0.372 ns | R13 |
-| hold slack | at least 0 | +0.111 ns | R13 |
-| slew and capacitance | Liberty and SDC limits | no miss | R13 |
-| port skew | within 0.5 ns of the register mean | 0.244 ns at slow | R13 |
-| SRAM clock lead at slow | about 1.0 ns | 0.94 to 1.13 ns ahead of the register mean of 2.76 ns | R13, `make check-clocks` |
-| decision-loop slack reserve | 0.5 ns | 1.12 ns in cycle A, 0.71 ns in cycle B | `make check-reserves` on the R12 database (equal to R13) |
-| latency, last bin to last soft symbol | at most 18,000 cycles | 16,892 cycles | R13, bench run `workload` |
-| cycles a carrier in pass 3 | at most 2.0 | 2.0 | R13, bench run `workload` |
-| utilization | 46% as routed | 46.11% | R13, `make check-utilization` |
-| outline | 3:2, fixed at RTL freeze | 3,060 x 2,040 um | R08 |
-| logic cells after synthesis | about 32,000 | 36,048 at Q = 1 | R13 |
-| scan chains | 8, seven on `clk` balanced, one on `hclk` | 7 x 829 to 830 on `clk`, 79 on `hclk`, shifted through | R13, `make check-scan` |
-| static IR drop | 3% per rail | 0.34% VDD, 0.20% VSS | R13 |
-| DRC and LVS | no violation | 0 DRC markers, LVS clean | R13 |
+| Target | Specification | Base | Erasure | Final | Source |
+|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | `signoff run` |
+| core clock | 8.203 ns | constrained | constrained | constrained | `constraints/func.sdc` |
+| setup slack | at least 0 | +0.171 ns | +0.167 ns | +0.167 ns | `slack` |
+| hold slack | at least 0 | +0.114 ns | +0.091 ns | +0.091 ns | `slack` |
+| slew, capacitance, fanout | Liberty and SDC limits | no miss | no miss | no miss | `electrical` |
+| port skew | within 0.5 ns of the register mean | 0.223 ns | 0.223 ns | 0.224 ns | `clocks` |
+| SRAM clock lead at slow | about 1.0 ns | 0.936 to 1.149 ns | 0.937 to 1.149 ns | 0.937 to 1.150 ns | `make check-clocks` |
+| decision-loop reserve | 0.5 ns, spent by the erasure ECO | 1.223 / 0.646 ns | 1.223 / 0.645 ns | 1.223 / 0.645 ns | `make check-reserves`, cycles A / B |
+| formatter reserve | 2.0 ns, spent by the rounding ECO | 3.220 ns | 3.219 ns | 1.686 ns | `make check-reserves`, FIFO write |
+| latency, last bin to last soft symbol | at most 18,000 cycles | 16,892 | 16,892 | 16,892 | bench run `workload` |
+| cycles a carrier in pass 3 | at most 2.0 | 2.0 | 2.0 | 2.0 | bench run `workload` |
+| utilization | 46% as routed | 45.86% | 45.92% | 45.96% | `make check-utilization` |
+| outline | 3:2, fixed at RTL freeze | 3,060 x 2,040 um | same | same | `goals`, `frozen` |
+| scan chains | 8, seven on `clk` balanced, one on `hclk` | 5,887 flops | 5,919 flops | 5,921 flops | `make check-scan` |
+| static IR drop | 3% per rail | 0.37% | 0.38% | 0.38% | `ir` |
+| power | (reported) | 57.29 mW | 57.60 mW | 57.66 mW | `power` |
+| DRC and LVS | no violation | 0, clean | 0, clean | 0, clean | `drc`, `lvs` |
+| mutants, default draw | 85% of 30, 70% of 20 | 30 / 18 | 30 / 18 | 30 / 18 | `mutants` |
+
+Each ECO kept the macros, pins, pin order, outline, grid and clock-tree
+buffers (`frozen`). Its counts, from sign-off against its start database,
+lie well within one percent of the base's 52,733 placed cells:
+
+| Change | Added | Removed | Resized | Moved | Limit | Nets rerouted | Record |
+|---|---|---|---|---|---|---|---|
+| erasure-gated feedback | 298 | 73 | 2 | 1 | 527 each | 473 | `runs/r16-erasure-eco.rst` |
+| output rounding | 415 | 128 | 0 | 0 | 527 each | 510 | `runs/r16-rounding-eco.rst` |
+
+What was run: the whole `signoff run` of each configuration (bench with the
+revision's patched testbench and cases, coverage, mutants, gate-level
+simulation, equivalence and RTL match, crossings, frozen items, placement,
+routing, antennas, power, IR drop, DRC, LVS, timing and constraints), the own
+checks on each revision (scan shift, utilization, SRAM clock lead, reserves,
+pin monitors) and the own checks' bad inputs on the base. Not run: a
+leaf-by-leaf report of skew and latency at the clock leaves that gained
+flops, and an uninterrupted repeat of R16. `make handoff` was run on the R16
+build and wrote both revisions' views.
 
 ## Closed and open
 
-Closed: specification, interface description, integration notes, plan review
-table, bit-exact reference model with its cases, the RTL of every unit at
-Q = 1, the self-checking testbench (eleven runs; 100% of lines, 99.67% of
-branches, 30 of 30 mutants over all modules and 18 of 20 in control logic),
-the constraints of both modes, the flow from synthesis to GDS with its own
-clock tree and a repair stage on the routed database, the hand-off views,
-and the project's own checks of scan shift, utilization and the SRAM clock
-lead. RTL freeze is declared in `doc/integration.rst`.
+Closed: specification and interface description of all three revisions,
+integration notes for the base and final revisions, plan review table (rows
+5 and 10 closed by R16), bit-exact reference model with its cases, the RTL
+of every unit at Q = 1, the self-checking testbench and the patched benches
+of both ECOs, the constraints of both modes, the flow from synthesis to GDS
+with its own clock tree, repair on extracted routes and a last limit check,
+the ECO stages on the routed database, the hand-off views and the project's
+own checks. The hold cells fell from 1,496 (R13) to 520 in the base once the
+scan chains were re-stitched after the tree (R15, R16).
 
 Open:
 
-* R15, the clean `make signoff` of commit 46a7708 with the scan chains
-  re-stitched after the tree, gave SIGNOFF FAIL on `electrical` alone: two
-  scan flops drove 0.31 and 0.37 pF of detoured wire against 0.30 pF, and one
-  SRAM output 69 fF against 64 fF (`runs/r15-scan-restitch-signoff.rst`).
-  Hold cells fell from 1,496 to 520. The new stage `5_3_last` buffers such
-  drivers on the routed wires; on R15's database it added three buffers and
-  left no driver over a limit. No sign-off run has judged it yet;
-* the ECOs: the erasure patch now puts its new copies on `clk` with enables,
-  and the patch stage places all 32 flops. Trials on the routed base found
-  and fixed four faults of the ECO stages (new nets left unguided and open,
-  a flop placed 1.5 mm from its compare and 1.15 ns short, and scan-enable
-  leaves and scan links that crossed an SRAM, which left Metal5 shorts). No
-  revision has a sign-off run yet. The benches of both revisions pass (12 of
-  12 runs), with mutants 30 of 30 and 18 of 20 in the default draw and more
-  draws in `eco/erasure/README.rst`;
-* R16, `make signoff` of the base, both ECOs and the views of every revision,
-  started from an empty build folder and was moved forward twice to later
-  commits before its ECO stages ran, as those faults were fixed;
-* release 1.0, the README table of both revisions and review rows 5 and 10
-  wait for R16;
+* R16 was stopped and restarted twice in its folder during the erasure ECO;
+  a run from a clean clone without a stop is still to be made;
 * the bench fails from a random start state (`+verilator+rand+reset+2`,
-  `reset_core +seed=6`: `sym_valid` high at cycle 0, before the first edge);
+  `reset_core +seed=6`: `sym_valid` high at cycle 0, before the first edge),
+  and a mutant of the third draw (a lost reset of
+  `u_output_formatter.credit_return`) survives for the same reason;
+* the flow's own timing after each ECO reads +0.020 ns on a coefficient-
+  generator path whose first flop's output gained a scan link to a new
+  flop; sign-off reads +0.167 ns;
 * the clock tree spreads 0.42 ns at slow after routing, against the flow's
   own window of 0.45 ns;
 * the own reserve check reads the ORFS platform's standard-cell Liberty,
-  release 0.1.3, while the kit holds 0.1.4.
+  release 0.1.3, while the kit holds 0.1.4;
+* the Liberty views are written from `func.sdc`, whose input driver OpenROAD
+  counts into each arc from the clock pin; the size of that effect was not
+  measured (`doc/integration.rst`, section 1).
 
 ## Layout of the repository
 

@@ -38,11 +38,12 @@ Each Liberty model is written in a session that loads only its own corner, so
 the fast model carries the fast clock-to-output delays. The corners are slow
 (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), and each
 SPEF has the capacitance of its corner, scaled from the kit's nominal
-extraction rules by 1.12, 1.0 and 0.88. The models are written from
-``func.sdc``, whose inputs are driven by ``sg13g2_buf_4``, and OpenROAD's
-model writer is known to count that driver into each arc from the clock pin.
-The size of that effect on these models has not been measured, so the chip
-should keep about 25 ps of hold margin at the block's inputs.
+extraction rules by 1.12, 1.0 and 0.88. The models are written from a copy
+of ``func.sdc`` without its ``set_driving_cell`` line, which the view stage
+writes beside them (``func_model_<corner>.sdc``), because OpenROAD's model
+writer counts an input driver into each arc from the clock pin and would make
+hold at the block's inputs read better than it is. The chip applies its own
+drivers to the models' tables, which are indexed by input slew.
 
 2 Outline and Pins
 ==================

@@ -39,7 +39,31 @@ read_spef $views/${design_name}_$corner.spef
 # Timing model
 # ================================================================
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+# The model is written from func.sdc without its input driver: OpenROAD's
+# model writer counts a set_driving_cell into every arc from the clock
+# pin, which would make the chip read hold at the block's inputs better
+# than it is. The chip applies its own drivers to the model's tables,
+# which are indexed by input slew.
+set sdc_file [open constraints/func.sdc]
+set sdc_lines [split [read $sdc_file] \n]
+close $sdc_file
+set kept {}
+set dropped 0
+foreach line $sdc_lines {
+    if {[regexp {^\s*set_driving_cell\s} $line]} {
+        incr dropped
+        continue
+    }
+    lappend kept $line
+}
+if {$dropped != 1} {
+    error "views: func.sdc holds $dropped set_driving_cell lines, one expected"
+}
+set view_sdc $views/func_model_$corner.sdc
+set sdc_file [open $view_sdc w]
+puts $sdc_file [join $kept \n]
+close $sdc_file
+read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${design_name}_$corner $views/${design_name}_$corner.lib
 

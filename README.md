@@ -95,9 +95,10 @@ Open:
   own window of 0.45 ns;
 * the own reserve check reads the ORFS platform's standard-cell Liberty,
   release 0.1.3, while the kit holds 0.1.4;
-* the Liberty views are written from `func.sdc`, whose input driver OpenROAD
-  counts into each arc from the clock pin; the size of that effect was not
-  measured (`doc/integration.rst`, section 1).
+* up to R16 the Liberty views were written from `func.sdc` with its input
+  driver, which OpenROAD counts into each arc from the clock pin; the view
+  stage now drops that line (`doc/integration.rst`, section 1), and the
+  views so written have not yet been built by a release run.
 
 ## Layout of the repository
 

@@ -263,8 +263,10 @@ ci:
 # views of every revision. The three configurations are judged side by
 # side, five cores each. Each revision's own checks follow its sign-off
 # run, since the clock and reserve checks read its parasitics; the bad
-# inputs of the own checks run once, on the base. A revision's summary
-# names every step that failed.
+# inputs of the own checks run once, on the base, and that of the ECO
+# leaf check on the erasure revision. The ECO leaf check of each change
+# reads its start revision's parasitics too. A revision's summary names
+# every step that failed.
 REVISIONS     := base erasure rounding
 SIGNOFF_CORES := 5
 OWN_CHECKS    := check-scan check-utilization check-clocks check-reserves check-pins
@@ -295,8 +297,13 @@ rev_reserves_base    :=
 rev_reserves_erasure := LOOP_RESERVE=0
 rev_reserves_rounding:= LOOP_RESERVE=0 ROUNDING_RESERVE=0
 rev_steps_base       := $(OWN_CHECKS) $(OWN_CASES)
-rev_steps_erasure    := $(OWN_CHECKS)
-rev_steps_rounding   := $(OWN_CHECKS)
+rev_steps_erasure    := $(OWN_CHECKS) check-eco-leaves check-eco-leaves-case
+rev_steps_rounding   := $(OWN_CHECKS) check-eco-leaves
+rev_leaves_base      :=
+rev_leaves_erasure   := ECO_SUMMARY=$(ECO_DIR)/erasure/summary.txt START_ROUTED=$(BUILD_DIR)/6_final.odb \
+                        START_PARASITICS=$(rev_out_base)/parasitics
+rev_leaves_rounding  := ECO_SUMMARY=$(ECO_DIR)/rounding/summary.txt START_ROUTED=$(ECO_DIR)/erasure/6_final.odb \
+                        START_PARASITICS=$(rev_out_erasure)/parasitics
 
 signoff: final views eco $(ECO_DIR)/erasure/views/$(DESIGN).lef $(FINAL_DIR)/views/$(DESIGN).lef
 	@rm -f $(foreach r,$(REVISIONS),build/signoff-summary-$(r).txt)
@@ -306,22 +313,32 @@ signoff: final views eco $(ECO_DIR)/erasure/views/$(DESIGN).lef $(FINAL_DIR)/vie
 	exit $$status
 
 # One revision: its sign-off run, then its own checks with its folders.
-define signoff_revision
-.PHONY: signoff-revision-$(1) signoff-run-$(1)
-signoff-revision-$(1):
+# checks-revision-X runs only the own checks, on a revision whose
+# sign-off run has written its parasitics. $(2) is the list of steps,
+# $(3) the summary file.
+define revision_steps
 	@passed=0; failed=0; failures=; \
-	for step in signoff-run-$(1) $$(rev_steps_$(1)); do \
+	for step in $(2); do \
 	    if [ $$$$step = signoff-run-$(1) ]; then \
 	        $$(MAKE) --no-print-directory $$$$step; \
 	    else \
 	        $$(rev_reserves_$(1)) $$(MAKE) --no-print-directory $$$$step \
 	            ROUTED=$$(rev_build_$(1))/6_final.odb SCAN_SOURCE=$$(rev_build_$(1))/6_final.v \
 	            SCAN_DATABASE=$$(rev_build_$(1))/6_final.odb CHECKS_DIR=$$(rev_checks_$(1)) \
-	            PARASITICS=$$(rev_out_$(1))/parasitics PIN_DESIGN=$$(rev_design_$(1)); \
+	            PARASITICS=$$(rev_out_$(1))/parasitics PIN_DESIGN=$$(rev_design_$(1)) $$(rev_leaves_$(1)); \
 	    fi && passed=$$$$((passed + 1)) || { failed=$$$$((failed + 1)); failures="$$$$failures $$$$step"; }; \
 	done; \
-	echo "$(1): $$$$passed passed, $$$$failed failed$$$${failures:+:$$$$failures}" > build/signoff-summary-$(1).txt; \
-	test $$$$failed -eq 0
+	echo "$(1): $$$$passed passed, $$$$failed failed$$$${failures:+:$$$$failures}" > $(3); \
+	cat $(3); test $$$$failed -eq 0
+endef
+
+define signoff_revision
+.PHONY: signoff-revision-$(1) signoff-run-$(1) checks-revision-$(1)
+signoff-revision-$(1):
+$(call revision_steps,$(1),signoff-run-$(1) $$(rev_steps_$(1)),build/signoff-summary-$(1).txt)
+
+checks-revision-$(1):
+$(call revision_steps,$(1),$$(rev_steps_$(1)),build/checks-summary-$(1).txt)
 
 signoff-run-$(1):
 	signoff run $$(rev_config_$(1)) -j $$(SIGNOFF_CORES) $$(SIGNOFF_FLAGS) --out $$(rev_out_$(1))

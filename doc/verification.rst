@@ -442,3 +442,25 @@ final       every run                    the expected soft symbols rounded half 
 
 Every case of each change was also run once on the revision before it, where
 each failed as the change's README states.
+
+7.1 Clock leaves of the new flops
+---------------------------------
+
+Each change hangs its new flops on existing clock leaves. The own check
+``make check-eco-leaves`` (``scripts/check_eco_leaves.tcl``) reads the leaves
+from the change's summary, in which the patch stage names each new flop and
+its leaf. At the fast corner and then the slow one, with nominal delays and
+the sign-off parasitics, it first loads the start revision and writes each
+clock's register window (earliest to latest arrival at a register clock pin,
+SRAMs left out) and each leaf's mean latency. It then loads the revision and
+fails if a register on a leaf that gained flops, old or new, arrives outside
+the start's window of its clock, if a leaf carries none of its new flops, or
+if a new flop is not on the leaf that the summary gives. It prints each
+leaf's old and new registers, their earliest and latest arrival, the spread
+on the leaf and the change of its old registers' mean latency. ``make
+signoff`` runs it on both changes, and on the erasure revision also
+``make check-eco-leaves-case``, in which the first new flop is clocked from
+the port ``clk`` ahead of the tree and the check must fail. ``make
+checks-revision-erasure`` and ``checks-revision-rounding`` run a revision's
+own checks alone, on a build whose sign-off runs have written their
+parasitics.

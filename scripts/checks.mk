@@ -123,3 +123,42 @@ check-reserves-case:
 	    RESERVE_SETTINGS=$(RESERVES_CASE) ROUTED=$(ROUTED) PARASITICS=$(PARASITICS) \
 	        $(CHECKS_OPENROAD) scripts/check_reserves.tcl,\
 	    ^FAIL reserves: ,$(RESERVES_CASE))
+
+# ================================================================
+# Clock leaves that an ECO gave flops
+# ================================================================
+# ECO_SUMMARY is the ECO's summary, START_ROUTED and START_PARASITICS
+# its start database and that database's sign-off parasitics. At each
+# corner the start runs first and writes the window by which the
+# revision is judged; the fast corner runs first, so that the last
+# verdict is the slow corner's.
+ECO_SUMMARY      ?=
+START_ROUTED     ?=
+START_PARASITICS ?=
+LEAVES_CASE      := tests/cases/eco_leaves_root_clock.tcl
+.PHONY: check-eco-leaves check-eco-leaves-case
+
+define eco_leaves_start
+ROUTED=$(START_ROUTED) PARASITICS=$(START_PARASITICS) ECO_SUMMARY=$(ECO_SUMMARY) CORNER=$(1) \
+    WINDOW_OUT=$(2)/start_$(1).txt $(CHECKS_OPENROAD) scripts/check_eco_leaves.tcl
+endef
+define eco_leaves_judge
+ROUTED=$(ROUTED) PARASITICS=$(PARASITICS) ECO_SUMMARY=$(ECO_SUMMARY) CORNER=$(1) \
+    WINDOW_IN=$(2)/start_$(1).txt $(CHECKS_OPENROAD) scripts/check_eco_leaves.tcl
+endef
+
+check-eco-leaves:
+	$(call check_verdict,check-eco-leaves,\
+	    test -n "$(ECO_SUMMARY)" -a -n "$(START_ROUTED)" -a -n "$(START_PARASITICS)" && \
+	    mkdir -p $(CHECKS_DIR)/eco-leaves && \
+	    $(call eco_leaves_start,fast,$(CHECKS_DIR)/eco-leaves) && $(call eco_leaves_judge,fast,$(CHECKS_DIR)/eco-leaves) && \
+	    $(call eco_leaves_start,slow,$(CHECKS_DIR)/eco-leaves) && $(call eco_leaves_judge,slow,$(CHECKS_DIR)/eco-leaves))
+
+# A new flop clocked from the port, ahead of the tree
+check-eco-leaves-case:
+	$(call check_rejects,check-eco-leaves-case,\
+	    test -n "$(ECO_SUMMARY)" -a -n "$(START_ROUTED)" -a -n "$(START_PARASITICS)" && \
+	    mkdir -p $(CHECKS_DIR)/eco-leaves-case && \
+	    $(call eco_leaves_start,slow,$(CHECKS_DIR)/eco-leaves-case) && \
+	    LEAVES_CASE=$(LEAVES_CASE) $(call eco_leaves_judge,slow,$(CHECKS_DIR)/eco-leaves-case),\
+	    ^FAIL eco-leaves at slow: [0-9]+ faults,$(LEAVES_CASE))

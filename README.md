@@ -130,6 +130,7 @@ the `signoff` command, which is the project's sign-off.
 | `make eco` | both ECOs on the routed base, each to its own GDS under `build/eco/` |
 | `make handoff` | views of the base and final revisions under `build/handoff/` |
 | `make signoff` | `final`, `views`, `eco` and the views of both ECO revisions, then the three configurations side by side, each with its own checks; the base also with their bad inputs |
+| `make checks-revision-X` | the own checks of revision X (base, erasure, rounding) on a build whose sign-off runs have written their parasitics |
 | `make ci` | the test command below |
 
 ## Test command

@@ -259,16 +259,20 @@ ci:
 # ================================================================
 # Sign-off
 # ================================================================
-# The base is built, then both ECOs on its routed database, then the
-# views of every revision. The three configurations are judged side by
-# side, five cores each. Each revision's own checks follow its sign-off
+# Each revision is judged as soon as its GDS and views are built: the
+# base's sign-off runs while the ECOs are made on its routed database,
+# and the erasure revision's while the rounding ECO is made. So at most
+# two sign-off runs overlap, and only early in the second: three side by
+# side on this machine's 47 GB ran out of memory in their DRC (R17).
+# A sign-off run takes seven cores and an ECO stage eight threads.
+# Each revision's own checks follow its sign-off
 # run, since the clock and reserve checks read its parasitics; the bad
 # inputs of the own checks run once, on the base, and that of the ECO
 # leaf check on the erasure revision. The ECO leaf check of each change
 # reads its start revision's parasitics too. A revision's summary names
 # every step that failed.
 REVISIONS     := base erasure rounding
-SIGNOFF_CORES := 5
+SIGNOFF_CORES := 7
 OWN_CHECKS    := check-scan check-utilization check-clocks check-reserves check-pins
 OWN_CASES     := check-scan-case check-utilization-case check-clocks-case check-reserves-case check-pins-case
 
@@ -296,6 +300,9 @@ rev_design_rounding  := $(ECO_DIR)/rounding/src/design.json
 rev_reserves_base    :=
 rev_reserves_erasure := LOOP_RESERVE=0
 rev_reserves_rounding:= LOOP_RESERVE=0 ROUNDING_RESERVE=0
+rev_inputs_base      := $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/views/$(DESIGN).lef
+rev_inputs_erasure   := $(ECO_DIR)/erasure/6_final.gds $(ECO_DIR)/erasure/views/$(DESIGN).lef
+rev_inputs_rounding  := $(ECO_DIR)/rounding/6_final.gds $(ECO_DIR)/rounding/views/$(DESIGN).lef
 rev_steps_base       := $(OWN_CHECKS) $(OWN_CASES)
 rev_steps_erasure    := $(OWN_CHECKS) check-eco-leaves check-eco-leaves-case
 rev_steps_rounding   := $(OWN_CHECKS) check-eco-leaves
@@ -305,7 +312,7 @@ rev_leaves_erasure   := ECO_SUMMARY=$(ECO_DIR)/erasure/summary.txt START_ROUTED=
 rev_leaves_rounding  := ECO_SUMMARY=$(ECO_DIR)/rounding/summary.txt START_ROUTED=$(ECO_DIR)/erasure/6_final.odb \
                         START_PARASITICS=$(rev_out_erasure)/parasitics
 
-signoff: final views eco $(ECO_DIR)/erasure/views/$(DESIGN).lef $(FINAL_DIR)/views/$(DESIGN).lef
+signoff:
 	@rm -f $(foreach r,$(REVISIONS),build/signoff-summary-$(r).txt)
 	@$(MAKE) --no-print-directory -k -j 3 $(addprefix signoff-revision-,$(REVISIONS)); status=$$?; \
 	echo "== sign-off summary"; cat $(foreach r,$(REVISIONS),build/signoff-summary-$(r).txt) 2>/dev/null; \
@@ -334,7 +341,7 @@ endef
 
 define signoff_revision
 .PHONY: signoff-revision-$(1) signoff-run-$(1) checks-revision-$(1)
-signoff-revision-$(1):
+signoff-revision-$(1): $$(rev_inputs_$(1))
 $(call revision_steps,$(1),signoff-run-$(1) $$(rev_steps_$(1)),build/signoff-summary-$(1).txt)
 
 checks-revision-$(1):

@@ -43,7 +43,9 @@ of ``func.sdc`` without its ``set_driving_cell`` line, which the view stage
 writes beside them (``func_model_<corner>.sdc``), because OpenROAD's model
 writer counts an input driver into each arc from the clock pin and would make
 hold at the block's inputs read better than it is. The chip applies its own
-drivers to the models' tables, which are indexed by input slew.
+drivers to the models' tables, which are indexed by input slew. On the base of
+run R17 at the fast corner, a model written with the driver had every
+clock-to-output arc 21 to 36 ps longer than the model without it.
 
 2 Outline and Pins
 ==================

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------
 
 ECO_DIR      := build/eco
-ECO_THREADS  := 4
+ECO_THREADS  := 8
 ECO_OPENROAD := openroad -exit -no_init -threads $(ECO_THREADS)
 
 # Start folders, each holding a routed 6_final.odb and the 1_synth.v it

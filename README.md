@@ -63,9 +63,11 @@ revision's patched testbench and cases, coverage, mutants, gate-level
 simulation, equivalence and RTL match, crossings, frozen items, placement,
 routing, antennas, power, IR drop, DRC, LVS, timing and constraints), the own
 checks on each revision (scan shift, utilization, SRAM clock lead, reserves,
-pin monitors) and the own checks' bad inputs on the base. Not run: a
-leaf-by-leaf report of skew and latency at the clock leaves that gained
-flops, and an uninterrupted repeat of R16. `make handoff` was run on the R16
+pin monitors) and the own checks' bad inputs on the base. The report of skew
+and latency at each clock leaf that gained flops, `make check-eco-leaves`,
+was added after R16 and passed on R17's build with its bad case rejected
+(`runs/r17-clean-release.rst`, section 4). Not run: an uninterrupted repeat
+of R16 with every configuration passing. `make handoff` was run on the R16
 build and wrote both revisions' views.
 
 ## Closed and open
@@ -82,8 +84,14 @@ scan chains were re-stitched after the tree (R15, R16).
 
 Open:
 
-* R16 was stopped and restarted twice in its folder during the erasure ECO;
-  a run from a clean clone without a stop is still to be made;
+* R16 was stopped and restarted twice in its folder during the erasure ECO.
+  R17, a clean `make signoff` of commit d0ac9bc without a stop, lost the
+  erasure configuration's sign-off run to the out-of-memory killer while the
+  three runs' DRC decks were open together (`runs/r17-clean-release.rst`).
+  `make signoff` now starts each revision's sign-off run as soon as its views
+  are built, so that at most two overlap; that order has not yet been run, and
+  one clean run without a stop and with every configuration passing is still
+  to be made;
 * the bench fails from a random start state (`+verilator+rand+reset+2`,
   `reset_core +seed=6`: `sym_valid` high at cycle 0, before the first edge),
   and a mutant of the third draw (a lost reset of
@@ -97,8 +105,9 @@ Open:
   release 0.1.3, while the kit holds 0.1.4;
 * up to R16 the Liberty views were written from `func.sdc` with its input
   driver, which OpenROAD counts into each arc from the clock pin; the view
-  stage now drops that line (`doc/integration.rst`, section 1), and the
-  views so written have not yet been built by a release run.
+  stage now drops that line (`doc/integration.rst`, section 1). On R17's
+  base at the fast corner the driver had made every clock-to-output arc 21
+  to 36 ps longer (`runs/r17-clean-release.rst`, section 5).
 
 ## Layout of the repository
 
@@ -129,7 +138,7 @@ the `signoff` command, which is the project's sign-off.
 | `make views` | abstract (LEF), and a Liberty model and SPEF at the slow, typical and fast corners |
 | `make eco` | both ECOs on the routed base, each to its own GDS under `build/eco/` |
 | `make handoff` | views of the base and final revisions under `build/handoff/` |
-| `make signoff` | `final`, `views`, `eco` and the views of both ECO revisions, then the three configurations side by side, each with its own checks; the base also with their bad inputs |
+| `make signoff` | the base, both ECOs and the views of every revision, each revision's sign-off run as soon as its views are built (at most two overlap), each followed by its own checks; the base also with their bad inputs, the erasure revision with the leaf check's |
 | `make checks-revision-X` | the own checks of revision X (base, erasure, rounding) on a build whose sign-off runs have written their parasitics |
 | `make ci` | the test command below |
 

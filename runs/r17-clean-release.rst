@@ -37,9 +37,36 @@ rounding ECO, most of each ECO in detailed routing at 4 threads.
 2 Result
 ========
 
-At this record's first commit the base and rounding runs were in their DRC,
-with every other check passed, and the erasure configuration's second run
-had started. Their outcome is added when they end.
+The base and rounding configurations gave SIGNOFF PASS, with ``--record``;
+the erasure run ended without a verdict, and ``make signoff`` exited with
+status 2:
+
+.. code-block:: text
+
+   SIGNOFF PASS ici_canceller: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ici_canceller_rounding: 30 passed; not applicable: rebuilt, levels, faults, record
+   make[2]: *** [Makefile:330: signoff-run-erasure] Killed
+   == sign-off summary
+   base: 11 passed, 0 failed
+   erasure: 5 passed, 1 failed: signoff-run-erasure
+   rounding: 6 passed, 0 failed
+
+Every figure that the two passing runs wrote to ``runs/signoff.csv`` equals
+R16's, so that file did not change, and so do the own checks' lines: scan
+shift 5,887 / 5,919 / 5,921 flops in 8 chains, utilization 45.86 / 45.92 /
+45.96%, SRAM clock lead 0.936 to 1.149 ns (base), loop cycles A and B
+1.223 / 0.646 ns (base) and 1.223 / 0.645 ns (erasure, final), FIFO write
+3.220 / 3.219 / 1.686 ns, for base / erasure / final. The own checks' bad
+inputs on the base were all rejected. Sign-off's counts of the rounding ECO
+against the erasure revision were those of R16: 415 cells added, 128
+removed, 0 resized, 0 moved. The ECO stages' own summaries read, for erasure
+and rounding, 473 and 510 nets rerouted, as in R16, and setup +0.020 ns and
+hold +0.057 ns in the flow's own extraction.
+
+The erasure configuration was started again at 03:14, alone on the same
+build with its own output folder and ``--record``. At this record's commit
+(04:30) that run was in its DRC decks, with 28 checks passed and none
+failed.
 
 3 Cause and fix of the lost run
 ===============================

@@ -34,12 +34,18 @@ R15    46a7708    clean make signoff, FAIL    +0.171       0.0           +0.114 
 R16    ee8d8f4    base, SIGNOFF PASS          +0.171       0.0           +0.114      0           0          862,350      r16-release-signoff
 R16    ee8d8f4    erasure ECO, SIGNOFF PASS   +0.167       0.0           +0.091      0           0          866,450      r16-erasure-eco
 R16    ee8d8f4    final ECO, SIGNOFF PASS     +0.167       0.0           +0.091      0           0          868,914      r16-rounding-eco
+R17    d0ac9bc    clean make signoff, base    +0.171       0.0           +0.114      0           0          862,350      r17-clean-release
+R17    d0ac9bc    erasure run killed (OOM)    -            -             -           0           -          866,450      r17-clean-release
+R17    d0ac9bc    final ECO, SIGNOFF PASS     +0.167       0.0           +0.091      0           0          868,914      r17-clean-release
 =====  =========  ==========================  ===========  ============  ==========  ==========  =========  ===========  ==============
 
 From R07 on, the timing figures are sign-off's, on extracted parasitics with
 propagated clocks, and hold is the worst of every mode and corner. The DRC
 count of R08 comes from the Metal1 follow pins that crossed the SRAMs. R10
 was built from the working tree between two commits, as its record states.
+R17's base and final rows are SIGNOFF PASS in one clean ``make signoff``; the
+erasure configuration's run in it was killed, and its run alone on the same
+build is given in the record.
 
 R02 ran on a Q = 2 netlist of the RTL before Q was set in the top, and R03 on
 the Q = 1 netlist of the same commit. The hold figure before the tree is for

@@ -276,9 +276,12 @@ SIGNOFF_CORES := 7
 OWN_CHECKS    := check-scan check-utilization check-clocks check-reserves check-pins
 OWN_CASES     := check-scan-case check-utilization-case check-clocks-case check-reserves-case check-pins-case
 
-# make signoff writes each configuration's figures to runs/signoff.csv;
-# a side run clears SIGNOFF_FLAGS.
-SIGNOFF_FLAGS ?= --record
+# make signoff writes each configuration's figures to runs/signoff.csv
+# and applies the release bars (--release): nothing may be open, and on
+# a block of over 10,000 cells the kit's extra DRC rules are left out, so
+# that each revision's DRC takes well under the two hours of a run with
+# them. A side run clears SIGNOFF_FLAGS.
+SIGNOFF_FLAGS ?= --record --release
 
 # Per revision: configuration, sign-off folder, routed build, checks
 # folder, design description and the reserves that its ECO spends.

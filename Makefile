@@ -276,12 +276,13 @@ SIGNOFF_CORES := 7
 OWN_CHECKS    := check-scan check-utilization check-clocks check-reserves check-pins
 OWN_CASES     := check-scan-case check-utilization-case check-clocks-case check-reserves-case check-pins-case
 
-# make signoff writes each configuration's figures to runs/signoff.csv
-# and applies the release bars (--release): nothing may be open, and on
-# a block of over 10,000 cells the kit's extra DRC rules are left out, so
-# that each revision's DRC takes well under the two hours of a run with
-# them. A side run clears SIGNOFF_FLAGS.
-SIGNOFF_FLAGS ?= --record --release
+# make signoff applies the release bars (--release): nothing may be open,
+# every figure must lie within 2% of runs/signoff.csv (the record check),
+# and on a block of over 10,000 cells the kit's extra DRC rules are left
+# out. signoff refuses --record with --release, so figures are written to
+# runs/signoff.csv by a run of their own (make signoff-record). A side run
+# clears SIGNOFF_FLAGS.
+SIGNOFF_FLAGS ?= --release
 
 # Per revision: configuration, sign-off folder, routed build, checks
 # folder, design description and the reserves that its ECO spends.
@@ -355,6 +356,12 @@ signoff-run-$(1):
 endef
 
 $(foreach r,$(REVISIONS),$(eval $(call signoff_revision,$(r))))
+
+# Each configuration with --record, to write its figures to runs/signoff.csv
+# after a change that moves them; it needs the revisions' builds.
+.PHONY: signoff-record
+signoff-record:
+	$(MAKE) --no-print-directory $(addprefix signoff-run-,$(REVISIONS)) SIGNOFF_FLAGS=--record
 
 # The base configuration alone, on every core
 signoff-run:

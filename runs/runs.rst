@@ -37,6 +37,9 @@ R16    ee8d8f4    final ECO, SIGNOFF PASS     +0.167       0.0           +0.091 
 R17    d0ac9bc    clean make signoff, base    +0.171       0.0           +0.114      0           0          862,350      r17-clean-release
 R17    d0ac9bc    erasure run killed (OOM)    -            -             -           0           -          866,450      r17-clean-release
 R17    d0ac9bc    final ECO, SIGNOFF PASS     +0.167       0.0           +0.091      0           0          868,914      r17-clean-release
+R18    d47ddaf    base, release PASS          +0.171       0.0           +0.114      0           0          862,350      r18-release-signoff
+R18    d47ddaf    erasure, release PASS       +0.167       0.0           +0.091      0           0          866,450      r18-release-signoff
+R18    d47ddaf    final, release PASS         +0.167       0.0           +0.091      0           0          868,914      r18-release-signoff
 =====  =========  ==========================  ===========  ============  ==========  ==========  =========  ===========  ==============
 
 From R07 on, the timing figures are sign-off's, on extracted parasitics with
@@ -45,7 +48,10 @@ count of R08 comes from the Metal1 follow pins that crossed the SRAMs. R10
 was built from the working tree between two commits, as its record states.
 R17's base and final rows are SIGNOFF PASS in one clean ``make signoff``; the
 erasure configuration's run in it was killed, and its run alone on the same
-build is given in the record.
+build is given in the record. R18 built every revision in one ``make
+signoff`` of d47ddaf; its three release sign-off runs (``--release``, the
+command of commit 370e53a) were started by hand on that build after the
+first ones stopped on a flag that signoff refuses.
 
 R02 ran on a Q = 2 netlist of the RTL before Q was set in the top, and R03 on
 the Q = 1 netlist of the same commit. The hold figure before the tree is for

@@ -8,29 +8,31 @@ side by maximum ratio, slices per hierarchical layer and runs two
 decision-feedback passes. Thirteen 512 x 64 SRAMs hold two ping-pong symbol
 buffers and the decisions. Q is 1, chosen at the first synthesis.
 
-**Release 1.0 is signed off.** Run R16, `make signoff` of the sources and
-flow of commit ee8d8f4, built the base revision from an empty build folder,
-then both ECOs on its routed database (erasure-gated feedback, then output
-rounding, which gives the final revision) and the views of every revision,
-and gave SIGNOFF PASS in all three configurations, with every own check
-passing. The run was stopped twice during the erasure ECO's routing and
-restarted in the same folder after fixes to the ECO stages, and stages whose
-inputs had not changed were kept by their stamps; the record
-`runs/r16-release-signoff.rst` gives the times and commits. An uninterrupted
-repeat from a clean clone has not been run.
+**Release 1.0 is signed off.** In run R18, `make signoff` of commit d47ddaf
+in a new clone with an empty build folder built the base revision, both ECOs
+on its routed database (erasure-gated feedback, then output rounding, which
+gives the final revision) and the views of every revision, without a stop.
+Its sign-off runs stopped at once, since signoff refuses `--record` together
+with the release bars (`--release`); commit 370e53a drops `--record` and
+changes no build input. Each revision's step of that commit's `make signoff`
+(its sign-off run, then its own checks) then ran on the same build, and all
+three configurations gave SIGNOFF PASS at the release bars, with every own
+check passing (`runs/r18-release-signoff.rst`). One invocation of `make
+signoff` that passes from start to end has not yet been run; R16 and R17
+passed every configuration in runs that were restarted or lost one run.
 
 ![final revision, routed: cells in blue, SRAMs in gold](runs/layout.png)
 
 ## Release 1.0: targets and results
 
-Every figure comes from run R16 unless the source column says otherwise.
-Timing is at the slow corner (1.08 V, 125 C) in `func`, with 5% OCV and
-extracted parasitics; hold is the worst over both modes and all three
-corners. The final revision carries both ECOs.
+Every figure comes from run R18 (equal to R16's and R17's) unless the source
+column says otherwise. Timing is at the slow corner (1.08 V, 125 C) in `func`,
+with 5% OCV and extracted parasitics; hold is the worst over both modes and
+all three corners. The final revision carries both ECOs.
 
 | Target | Specification | Base | Erasure | Final | Source |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | `signoff run` |
+| sign-off | SIGNOFF PASS, release bars | PASS, 30 checks | PASS, 31 checks | PASS, 31 checks | `signoff run --release` |
 | core clock | 8.203 ns | constrained | constrained | constrained | `constraints/func.sdc` |
 | setup slack | at least 0 | +0.171 ns | +0.167 ns | +0.167 ns | `slack` |
 | hold slack | at least 0 | +0.114 ns | +0.091 ns | +0.091 ns | `slack` |
@@ -58,17 +60,20 @@ lie well within one percent of the base's 52,733 placed cells:
 | erasure-gated feedback | 298 | 73 | 2 | 1 | 527 each | 473 | `runs/r16-erasure-eco.rst` |
 | output rounding | 415 | 128 | 0 | 0 | 527 each | 510 | `runs/r16-rounding-eco.rst` |
 
-What was run: the whole `signoff run` of each configuration (bench with the
-revision's patched testbench and cases, coverage, mutants, gate-level
+What was run: the whole `signoff run --release` of each configuration (bench
+with the revision's patched testbench and cases, coverage, mutants, gate-level
 simulation, equivalence and RTL match, crossings, frozen items, placement,
 routing, antennas, power, IR drop, DRC, LVS, timing and constraints), the own
 checks on each revision (scan shift, utilization, SRAM clock lead, reserves,
 pin monitors) and the own checks' bad inputs on the base. The report of skew
-and latency at each clock leaf that gained flops, `make check-eco-leaves`,
-was added after R16 and passed on R17's build with its bad case rejected
-(`runs/r17-clean-release.rst`, section 4). Not run: an uninterrupted repeat
-of R16 with every configuration passing. `make handoff` was run on the R16
-build and wrote both revisions' views.
+and latency at each clock leaf that gained flops, `make check-eco-leaves`, was
+added after R16 and passed on both changes in R17 and R18, with its bad case
+rejected. The release bars leave out the kit's extra DRC rules on a block of
+over 10,000 cells; they passed on all three revisions in R16 and on the base
+and final revisions in R17. Not run: one invocation of `make signoff` that
+passes every configuration from start to end (R18 started its sign-off steps
+by hand, section 1 of its record). `make handoff` was run on R18's build and
+wrote both revisions' views.
 
 ## Closed and open
 
@@ -84,14 +89,12 @@ scan chains were re-stitched after the tree (R15, R16).
 
 Open:
 
-* R16 was stopped and restarted twice in its folder during the erasure ECO.
-  R17, a clean `make signoff` of commit d0ac9bc without a stop, lost the
-  erasure configuration's sign-off run to the out-of-memory killer while the
-  three runs' DRC decks were open together (`runs/r17-clean-release.rst`).
-  `make signoff` now starts each revision's sign-off run as soon as its views
-  are built, so that at most two overlap; that order has not yet been run, and
-  one clean run without a stop and with every configuration passing is still
-  to be made;
+* one invocation of `make signoff` from a clean checkout that passes every
+  configuration is still to be run: R16 was restarted twice in its folder,
+  R17 lost the erasure run to the out-of-memory killer with three DRC decks
+  open, and R18 built every revision in one run but its sign-off steps were
+  started by hand after the flag fix of commit 370e53a. From R18's stage
+  times, such a run takes about 4 h on this machine;
 * the bench fails from a random start state (`+verilator+rand+reset+2`,
   `reset_core +seed=6`: `sym_valid` high at cycle 0, before the first edge),
   and a mutant of the third draw (a lost reset of
@@ -138,7 +141,8 @@ the `signoff` command, which is the project's sign-off.
 | `make views` | abstract (LEF), and a Liberty model and SPEF at the slow, typical and fast corners |
 | `make eco` | both ECOs on the routed base, each to its own GDS under `build/eco/` |
 | `make handoff` | views of the base and final revisions under `build/handoff/` |
-| `make signoff` | the base, both ECOs and the views of every revision, each revision's sign-off run as soon as its views are built (at most two overlap), each followed by its own checks; the base also with their bad inputs, the erasure revision with the leaf check's |
+| `make signoff` | the base, both ECOs and the views of every revision, each revision's sign-off run at the release bars as soon as its views are built, each followed by its own checks; the base also with their bad inputs, the erasure revision with the leaf check's |
+| `make signoff-record` | each configuration's run with `--record`, to write its figures to `runs/signoff.csv` after a change that moves them |
 | `make checks-revision-X` | the own checks of revision X (base, erasure, rounding) on a build whose sign-off runs have written their parasitics |
 | `make ci` | the test command below |
 

@@ -18,8 +18,9 @@ changes no build input. Each revision's step of that commit's `make signoff`
 (its sign-off run, then its own checks) then ran on the same build, and all
 three configurations gave SIGNOFF PASS at the release bars, with every own
 check passing (`runs/r18-release-signoff.rst`). One invocation of `make
-signoff` that passes from start to end has not yet been run; R16 and R17
-passed every configuration in runs that were restarted or lost one run.
+signoff` that passes from start to end has not yet been run: R16 passed
+every configuration in a run that was restarted twice, and R17 passed the
+base and final revisions but lost the erasure run.
 
 ![final revision, routed: cells in blue, SRAMs in gold](runs/layout.png)
 

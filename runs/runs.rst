@@ -40,6 +40,9 @@ R17    d0ac9bc    final ECO, SIGNOFF PASS     +0.167       0.0           +0.091 
 R18    d47ddaf    base, release PASS          +0.171       0.0           +0.114      0           0          862,350      r18-release-signoff
 R18    d47ddaf    erasure, release PASS       +0.167       0.0           +0.091      0           0          866,450      r18-release-signoff
 R18    d47ddaf    final, release PASS         +0.167       0.0           +0.091      0           0          868,914      r18-release-signoff
+R19    1001101    base, release PASS          +0.171       0.0           +0.114      0           0          862,350      r19-release-make-signoff
+R19    1001101    erasure, release PASS       +0.167       0.0           +0.091      0           0          866,450      r19-release-make-signoff
+R19    1001101    final, release PASS         +0.167       0.0           +0.091      0           0          868,914      r19-release-make-signoff
 =====  =========  ==========================  ===========  ============  ==========  ==========  =========  ===========  ==============
 
 From R07 on, the timing figures are sign-off's, on extracted parasitics with
@@ -51,7 +54,10 @@ erasure configuration's run in it was killed, and its run alone on the same
 build is given in the record. R18 built every revision in one ``make
 signoff`` of d47ddaf; its three release sign-off runs (``--release``, the
 command of commit 370e53a) were started by hand on that build after the
-first ones stopped on a flag that signoff refuses.
+first ones stopped on a flag that signoff refuses. R19 is the release run of
+release 1.0: one ``make signoff`` of 1001101 from a clean checkout, which
+built every revision and passed every configuration and own check without
+a stop, in 4 h 21 min.
 
 R02 ran on a Q = 2 netlist of the RTL before Q was set in the top, and R03 on
 the Q = 1 netlist of the same commit. The hold figure before the tree is for

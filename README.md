@@ -8,26 +8,22 @@ side by maximum ratio, slices per hierarchical layer and runs two
 decision-feedback passes. Thirteen 512 x 64 SRAMs hold two ping-pong symbol
 buffers and the decisions. Q is 1, chosen at the first synthesis.
 
-**Release 1.0 is signed off.** In run R18, `make signoff` of commit d47ddaf
-in a new clone with an empty build folder built the base revision, both ECOs
-on its routed database (erasure-gated feedback, then output rounding, which
-gives the final revision) and the views of every revision, without a stop.
-Its sign-off runs stopped at once, since signoff refuses `--record` together
-with the release bars (`--release`); commit 370e53a drops `--record` and
-changes no build input. Each revision's step of that commit's `make signoff`
-(its sign-off run, then its own checks) then ran on the same build, and all
-three configurations gave SIGNOFF PASS at the release bars, with every own
-check passing (`runs/r18-release-signoff.rst`). One invocation of `make
-signoff` that passes from start to end has not yet been run: R16 passed
-every configuration in a run that was restarted twice, and R17 passed the
-base and final revisions but lost the erasure run.
+**Release 1.0 is signed off, at commit 1001101.** In run R19, one `make
+signoff` of that commit, in a new clone with an empty build folder, built the
+base revision, both ECOs on its routed database (erasure-gated feedback, then
+output rounding, which gives the final revision) and the views of every
+revision, ran each configuration's whole sign-off at the release bars
+(`signoff run --release`) and the own checks of each revision, without a stop
+and in 4 h 21 min. All three configurations gave SIGNOFF PASS, and every own
+check and bad input passed (`runs/r19-release-make-signoff.rst`). Later
+commits change only the run records and this README.
 
 ![final revision, routed: cells in blue, SRAMs in gold](runs/layout.png)
 
 ## Release 1.0: targets and results
 
-Every figure comes from run R18 (equal to R16's and R17's) unless the source
-column says otherwise. Timing is at the slow corner (1.08 V, 125 C) in `func`,
+Every figure comes from run R19 (equal to R16's, R17's and R18's) unless the
+source column says otherwise. Timing is at the slow corner (1.08 V, 125 C) in `func`,
 with 5% OCV and extracted parasitics; hold is the worst over both modes and
 all three corners. The final revision carries both ECOs.
 
@@ -61,20 +57,18 @@ lie well within one percent of the base's 52,733 placed cells:
 | erasure-gated feedback | 298 | 73 | 2 | 1 | 527 each | 473 | `runs/r16-erasure-eco.rst` |
 | output rounding | 415 | 128 | 0 | 0 | 527 each | 510 | `runs/r16-rounding-eco.rst` |
 
-What was run: the whole `signoff run --release` of each configuration (bench
-with the revision's patched testbench and cases, coverage, mutants, gate-level
-simulation, equivalence and RTL match, crossings, frozen items, placement,
-routing, antennas, power, IR drop, DRC, LVS, timing and constraints), the own
-checks on each revision (scan shift, utilization, SRAM clock lead, reserves,
-pin monitors) and the own checks' bad inputs on the base. The report of skew
-and latency at each clock leaf that gained flops, `make check-eco-leaves`, was
-added after R16 and passed on both changes in R17 and R18, with its bad case
-rejected. The release bars leave out the kit's extra DRC rules on a block of
-over 10,000 cells; they passed on all three revisions in R16 and on the base
-and final revisions in R17. Not run: one invocation of `make signoff` that
-passes every configuration from start to end (R18 started its sign-off steps
-by hand, section 1 of its record). `make handoff` was run on R18's build and
-wrote both revisions' views.
+What was run, in R19: the whole `signoff run --release` of each configuration
+(bench with the revision's patched testbench and cases, coverage, mutants,
+gate-level simulation, equivalence and RTL match, crossings, frozen items,
+placement, routing, antennas, power, IR drop, DRC, LVS, timing and
+constraints), the own checks on each revision (scan shift, utilization, SRAM
+clock lead, reserves, pin monitors, and on both changes the skew and latency
+of the clock leaves that gained flops) and the own checks' bad inputs on the
+base, with the leaf check's on the erasure revision. `make handoff` ran on
+R19's build and wrote both revisions' views. Not run in R19: the kit's extra
+DRC rules, which the release bars leave out on a block of over 10,000 cells;
+they passed on all three revisions in R16 and on the base and final revisions
+in R17.
 
 ## Closed and open
 
@@ -85,17 +79,12 @@ of every unit at Q = 1, the self-checking testbench and the patched benches
 of both ECOs, the constraints of both modes, the flow from synthesis to GDS
 with its own clock tree, repair on extracted routes and a last limit check,
 the ECO stages on the routed database, the hand-off views and the project's
-own checks. The hold cells fell from 1,496 (R13) to 520 in the base once the
+own checks, and release 1.0 from one clean `make signoff` (R19). The hold
+cells fell from 1,496 (R13) to 520 in the base once the
 scan chains were re-stitched after the tree (R15, R16).
 
 Open:
 
-* one invocation of `make signoff` from a clean checkout that passes every
-  configuration is still to be run: R16 was restarted twice in its folder,
-  R17 lost the erasure run to the out-of-memory killer with three DRC decks
-  open, and R18 built every revision in one run but its sign-off steps were
-  started by hand after the flag fix of commit 370e53a. From R18's stage
-  times, such a run takes about 4 h on this machine;
 * the bench fails from a random start state (`+verilator+rand+reset+2`,
   `reset_core +seed=6`: `sym_valid` high at cycle 0, before the first edge),
   and a mutant of the third draw (a lost reset of

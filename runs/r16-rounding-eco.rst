@@ -58,7 +58,7 @@ levels, faults, record``.
 =======================  ===========  ===========  ===========
 Figure                   Base (R16)   Erasure      Final
 =======================  ===========  ===========  ===========
-setup slack              +0.171 ns    +0.167 ns    +0.167 ns
+setup slack              +0.171 ns    +0.167 ns    +0.166 ns
 hold slack               +0.114 ns    +0.091 ns    +0.091 ns
 cell area                862,350 um2  866,450 um2  868,914 um2
 placed cells             52,733       52,995       53,287

@@ -75,7 +75,7 @@ Each report is marked as a release (``"release": true`` in
   run``): 590 KLayout rules, against 862 in R17. The extra rules last ran in
   R17, on the base and final revisions, and passed there.
 
-Every figure equals R16's and R17's: setup +0.171 / +0.167 / +0.167 ns and
+Every figure equals R16's and R17's: setup +0.171 / +0.167 / +0.166 ns and
 hold +0.114 / +0.091 / +0.091 ns, cell area 862,350 / 866,450 / 868,914 um2,
 power 57.29 / 57.60 / 57.66 mW, for base / erasure / final. The own checks'
 lines equal R17's: scan shift 5,887 / 5,919 / 5,921 flops in 8 chains,

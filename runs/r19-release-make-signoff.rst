@@ -61,7 +61,7 @@ the kit's extra rules were not run: this is a release of over 10,000
 cells``).
 
 Every figure in the three reports equals R18's to the last digit, apart from
-the RTL simulation's run time: setup +0.171 / +0.167 / +0.167 ns and hold
+the RTL simulation's run time: setup +0.171 / +0.167 / +0.166 ns and hold
 +0.114 / +0.091 / +0.091 ns, cell area 862,350 / 866,450 / 868,914 um2,
 power 57.29 / 57.60 / 57.66 mW, for base / erasure / final. Sign-off's ECO
 counts: erasure 298 cells added, 73 removed, 2 resized, 1 moved; rounding

@@ -33,16 +33,16 @@ R14    018afc3    GDS, scan order trial       -            -             -      
 R15    46a7708    clean make signoff, FAIL    +0.171       0.0           +0.114      0           0          862,274      r15-scan-restitch-signoff
 R16    ee8d8f4    base, SIGNOFF PASS          +0.171       0.0           +0.114      0           0          862,350      r16-release-signoff
 R16    ee8d8f4    erasure ECO, SIGNOFF PASS   +0.167       0.0           +0.091      0           0          866,450      r16-erasure-eco
-R16    ee8d8f4    final ECO, SIGNOFF PASS     +0.167       0.0           +0.091      0           0          868,914      r16-rounding-eco
+R16    ee8d8f4    final ECO, SIGNOFF PASS     +0.166       0.0           +0.091      0           0          868,914      r16-rounding-eco
 R17    d0ac9bc    clean make signoff, base    +0.171       0.0           +0.114      0           0          862,350      r17-clean-release
 R17    d0ac9bc    erasure run killed (OOM)    -            -             -           0           -          866,450      r17-clean-release
-R17    d0ac9bc    final ECO, SIGNOFF PASS     +0.167       0.0           +0.091      0           0          868,914      r17-clean-release
+R17    d0ac9bc    final ECO, SIGNOFF PASS     +0.166       0.0           +0.091      0           0          868,914      r17-clean-release
 R18    d47ddaf    base, release PASS          +0.171       0.0           +0.114      0           0          862,350      r18-release-signoff
 R18    d47ddaf    erasure, release PASS       +0.167       0.0           +0.091      0           0          866,450      r18-release-signoff
-R18    d47ddaf    final, release PASS         +0.167       0.0           +0.091      0           0          868,914      r18-release-signoff
+R18    d47ddaf    final, release PASS         +0.166       0.0           +0.091      0           0          868,914      r18-release-signoff
 R19    1001101    base, release PASS          +0.171       0.0           +0.114      0           0          862,350      r19-release-make-signoff
 R19    1001101    erasure, release PASS       +0.167       0.0           +0.091      0           0          866,450      r19-release-make-signoff
-R19    1001101    final, release PASS         +0.167       0.0           +0.091      0           0          868,914      r19-release-make-signoff
+R19    1001101    final, release PASS         +0.166       0.0           +0.091      0           0          868,914      r19-release-make-signoff
 =====  =========  ==========================  ===========  ============  ==========  ==========  =========  ===========  ==============
 
 From R07 on, the timing figures are sign-off's, on extracted parasitics with

@@ -31,7 +31,7 @@ all three corners. The final revision carries both ECOs.
 |---|---|---|---|---|---|
 | sign-off | SIGNOFF PASS, release bars | PASS, 30 checks | PASS, 31 checks | PASS, 31 checks | `signoff run --release` |
 | core clock | 8.203 ns | constrained | constrained | constrained | `constraints/func.sdc` |
-| setup slack | at least 0 | +0.171 ns | +0.167 ns | +0.167 ns | `slack` |
+| setup slack | at least 0 | +0.171 ns | +0.167 ns | +0.166 ns | `slack` |
 | hold slack | at least 0 | +0.114 ns | +0.091 ns | +0.091 ns | `slack` |
 | slew, capacitance, fanout | Liberty and SDC limits | no miss | no miss | no miss | `electrical` |
 | port skew | within 0.5 ns of the register mean | 0.223 ns | 0.223 ns | 0.224 ns | `clocks` |

@@ -121,6 +121,14 @@ low for at least four ``hclk`` cycles (66.7 ns). ``ahb_hresetn`` must be
 deasserted synchronously with ``hclk``, as AMBA requires, and must stay low
 for at least four ``hclk`` cycles.
 
+Both resets must be asserted once after power-up, with both clocks running,
+before the block is used. The outputs of each domain are unknown until its
+reset is first asserted. A reset that is low from power-up acts as soon as the
+supply is up. RTL simulations of the chip that start from random values must
+hold ``rst_n`` high for two ``clk`` cycles before the first assertion. In such
+a simulation an asynchronous reset acts only on its falling edge, and the
+block's synchronized core reset may start low.
+
 5 Timing at the Ports
 =====================
 
@@ -149,8 +157,9 @@ The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains
 0 to 6 are on ``clk`` and balanced by length, and chain 7 is on ``hclk``, so no
 chain crosses a clock. In test, ``scan_mode`` is held at 1, which bypasses the
 core reset synchronizer, and ``scan_en`` at 1 opens every clock gate and shifts
-the chains. Both clocks then run at 25 MHz. In operation ``scan_mode`` must be
-held at 0.
+the chains. Both clocks then run at 25 MHz. With ``scan_mode`` at 1 the core
+enters and leaves reset with ``rst_n`` itself, without ``clk`` edges. In
+operation ``scan_mode`` must be held at 0.
 
 Each ECO links its new flops into the chains on their clock, on the shortest
 chains first, so the chain lengths differ by revision as listed below. The

@@ -176,9 +176,13 @@ the minimum lengths, four ``hclk`` cycles for each reset.
 ============================  ==========================================================
 Event                         Outcome
 ============================  ==========================================================
+power-up, before the first    the outputs of that domain are unknown
+reset of a domain
 ``rst_n`` low                 canceller, buffers, FIFO and registers are cleared,
                               ``bin_ready`` and ``sym_valid`` are low; ``irq`` falls
                               within four ``hclk`` cycles
+``rst_n`` with ``scan_mode``  as ``rst_n`` low, and the core leaves reset as ``rst_n``
+at 1                          rises, with no ``clk`` edge
 transfer in flight, core      OKAY if the core acknowledged it before the reset, with
 reset                         the value read then; otherwise ERROR
 transfer started while the    ERROR, and no register changes

@@ -135,7 +135,10 @@ high.
 The output FIFO holds 32 entries. A pass-3 data carrier is issued only with a
 credit, one credit a FIFO entry, returned when the entry is read. The credits
 cover the 60 cycles from issue to the FIFO at full rate. Back-pressure therefore
-stops issue and never stalls the decision loop.
+stops issue and never stalls the decision loop. Once ``sym_ready`` has been low
+for 300 cycles within pass 3, exactly 34 soft symbols leave on consecutive
+cycles after it rises and stays high. The block that takes the output must
+accept such a burst.
 
 3 Arithmetic
 ============
@@ -460,7 +463,9 @@ Two modes are timed. In ``func``, ``scan_mode`` is held at 0 and ``scan_en`` is
 left free with its port budget, so that the scan-enable tree to every scan flop
 and clock gate is timed in one mode. In ``shift``, both are held at 1 and both
 clocks run at 25 MHz. ``scan_mode`` bypasses the core reset synchronizer and
-``scan_en`` opens every clock gate. There are eight scan chains. Chains 0 to 6
+``scan_en`` opens every clock gate. With ``scan_mode`` at 1 the core reset
+follows ``rst_n`` in both directions without a ``clk`` edge, so the core
+enters reset as ``rst_n`` falls and leaves it as ``rst_n`` rises. There are eight scan chains. Chains 0 to 6
 are on ``clk`` and balanced by length, and chain 7 is on ``hclk``.
 
 5.6 Clock gates
@@ -471,6 +476,17 @@ latched while its clock is low. The two gates of the AHB slave run on ``hclk``
 and all others on ``clk``. A gate's output rises only at a rising edge of its
 own clock, when the enable was high before that edge or ``scan_en`` is high, and
 falls with that clock.
+
+5.7 Power-up
+------------
+
+Every flop holds an unknown value at power-up. Each reset must be asserted
+once after power-up, for at least its minimum length and with both clocks
+running, before its domain is used. Until a domain's reset is first asserted,
+the outputs of that domain are unknown and the neighbouring blocks must ignore
+them. From the assertion on they show the reset values of section 4 of the
+interface description. A reset acts on its level, so a reset that is already
+low when the supply comes up clears its domain as soon as the supply is up.
 
 6 Memories
 ==========

@@ -42,6 +42,46 @@ Component           Work
 ``bench_pkg``       case data, register map, random numbers and reporting
 ==================  ================================================================
 
+1.1 Power-up and random start
+-----------------------------
+
+Every run starts from random flop and memory values. Each entry of the run
+list in design.json adds ``+verilator+rand+reset+2`` and a seed of its own,
+``+verilator+seed+1`` to ``+verilator+seed+11`` in the order of section 3, so
+the bench, coverage and mutation checks of sign-off and CI all run from these
+starts. The gate-level runs of sign-off replace the seed with three of their
+own and add a start from all ones.
+
+The bench powers up as section 5.7 of the specification requires.
+``ahb_hresetn`` is asserted 1 ns after time zero. ``rst_n`` starts high and is
+asserted after two ``clk`` edges, and both are then held for ten ``hclk``
+cycles. The checks of the core ports start at the first assertion of
+``rst_n``, and the sink holds ``sym_ready`` low until then.
+
+The two edges are needed because an asynchronous reset in an RTL simulation
+acts only on its falling edge. The output of the core reset synchronizer can
+start low, and ``rst_n`` falling then gives the core reset no edge. Flops that
+``clk`` reaches during the reset are cleared at its first edge, but the
+clock-gated registers keep their start values through the whole reset. In
+silicon the reset acts on its level. The four-state run of CI, whose resets
+fall from unknown, shows that behaviour on the RTL, and the gate-level runs of
+sign-off, whose flop models apply the reset level at power-up, show it on both
+netlists.
+
+Before this power-up, ``rst_n`` and ``ahb_hresetn`` fell together 1 ns after
+time zero, and every run failed from random starts with seeds 1, 2, 3, 4 and 6
+(seed 5 passed). The first failures are given below. No failure came from the
+RTL, so the bench was changed and the design was not.
+
+=====================================  ==================================================
+Run and start                          First failure
+=====================================  ==================================================
+``reset_core``, ``+verilator+seed+1``  ``bin_ready`` high during core reset, first edge
+``reset_core``, ``+verilator+seed+2``  ``sym_valid`` high during core reset, first edge
+``ahb``, ``+verilator+seed+1``         LAYER_MOD reads 0x15, LAYER_MAP 0x02E514E1 and
+                                       KERNEL_0 0x01390207 after the first reset
+=====================================  ==================================================
+
 2 Checks in every run
 =====================
 
@@ -51,8 +91,8 @@ The checks below are active in every run, whatever it drives.
   word taken with no symbol outstanding fails, so a word sent twice or a
   word too many is caught. While ``sym_ready`` is low an offered word must stay
   valid and unchanged.
-* ``bin_ready`` and ``sym_valid`` must be low at every ``clk`` edge during a
-  core reset, and ``bin_ready`` must stay low from a core reset, or from a
+* From the first core reset on, ``bin_ready`` and ``sym_valid`` must be low at
+  every ``clk`` edge during a core reset, and ``bin_ready`` must stay low from a core reset, or from a
   write that clears CTRL enable, until enable is written again.
 * The bench counts the carriers that the core has taken, from the bins
   accepted at the port, the count restarts that have completed and the core
@@ -147,6 +187,14 @@ Run                              Drives and checks                              
                                  cycle and a bin on offer in the first ``clk``
                                  cycle, which must be taken within 64 cycles of
                                  the enable write. A full symbol at the end.
+                                 Then, with ``scan_mode`` at 1 and ``clk``
+                                 stopped across each edge of ``rst_n``, the
+                                 outputs must fall at once, a read raised after
+                                 the release must be answered within three
+                                 ``clk`` edges, and a credit returned at the
+                                 last edge before the reset must not survive
+                                 it, so exactly 34 soft symbols must leave back
+                                 to back after a held output.
 ``+test=reset_fabric +seed=4``   Fabric resets as above while one symbol streams    8
                                  through the whole run, and six more while it
                                  leaves. The symbol must come out whole.

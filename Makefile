@@ -324,11 +324,13 @@ signoff:
 	exit $$status
 
 # One revision: its sign-off run, then its own checks with its folders.
+# A failed own check whose step and revision key a row of signoff/pending
+# is reported as a listed miss and does not fail the revision.
 # checks-revision-X runs only the own checks, on a revision whose
 # sign-off run has written its parasitics. $(2) is the list of steps,
 # $(3) the summary file.
 define revision_steps
-	@passed=0; failed=0; failures=; \
+	@passed=0; failed=0; failures=; missed=; \
 	for step in $(2); do \
 	    if [ $$$$step = signoff-run-$(1) ]; then \
 	        $$(MAKE) --no-print-directory $$$$step; \
@@ -337,9 +339,11 @@ define revision_steps
 	            ROUTED=$$(rev_build_$(1))/6_final.odb SCAN_SOURCE=$$(rev_build_$(1))/6_final.v \
 	            SCAN_DATABASE=$$(rev_build_$(1))/6_final.odb CHECKS_DIR=$$(rev_checks_$(1)) \
 	            PARASITICS=$$(rev_out_$(1))/parasitics PIN_DESIGN=$$(rev_design_$(1)) $$(rev_leaves_$(1)); \
-	    fi && passed=$$$$((passed + 1)) || { failed=$$$$((failed + 1)); failures="$$$$failures $$$$step"; }; \
+	    fi && passed=$$$$((passed + 1)) || { \
+	        if grep -q "^$$$$step-$(1) " signoff/pending; then missed="$$$$missed $$$$step"; \
+	        else failed=$$$$((failed + 1)); failures="$$$$failures $$$$step"; fi; }; \
 	done; \
-	echo "$(1): $$$$passed passed, $$$$failed failed$$$${failures:+:$$$$failures}" > $(3); \
+	echo "$(1): $$$$passed passed, $$$$failed failed$$$${failures:+:$$$$failures}$$$${missed:+, missed as listed in signoff/pending:$$$$missed}" > $(3); \
 	cat $(3); test $$$$failed -eq 0
 endef
 

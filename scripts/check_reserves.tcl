@@ -21,10 +21,9 @@ set endpoints [dict create \
 # ================================================================
 # Loading
 # ================================================================
-# The cell library that sign-off reads, which is the platform's release
-# and not the kit's newer one that the flow uses.
-read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty [lindex $corner_libs(slow) 1]
+foreach library $corner_libs(slow) {
+    read_liberty $library
+}
 read_db $database
 source $platform_dir/setRC.tcl
 

@@ -14,6 +14,25 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ================================================================
+# Corners
+# ================================================================
+# The kit's own cell library, release 0.1.4, which the flow reads. Without
+# these entries the timing is judged with the older copy, release 0.1.3,
+# that the flow scripts' platform carries, and the flow's own figures read
+# 0.09 to 0.15 ns lower than sign-off's on the same database.
+[[corner]]
+name = "slow_1p08V_125C"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# ================================================================
 # Macros
 # ================================================================
 [[macro]]

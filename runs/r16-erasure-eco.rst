@@ -75,6 +75,20 @@ base path of the coefficient generator whose first flop's output net gained
 a scan link to a new flop, and hold +0.057 ns. The own checks of the revision
 ran after sign-off and are given in the R16 record.
 
+The gap to sign-off's +0.167 ns came from the cell library, not from the
+scan link. The flow reads the kit's library, release 0.1.4, and sign-off read
+the platform's copy of release 0.1.3 until release 1.0.1. The parasitics of
+both were equal. The same path in each report (flow: the ECO's timing report;
+sign-off: ``timing/func/slow_1p08V_125C/setup.rpt``):
+
+.. code-block:: text
+
+   flow      tap_re[4]$_DFF_P_/CLK  2.9400   clock to D  7.3330   slack  0.0465
+   sign-off  tap_re[4]$_DFF_P_/CLK  2.9084   clock to D  7.1447   slack  0.2778
+
+Since release 1.0.1 sign-off reads the kit's library too, and reads +0.020 ns
+on this revision, as the flow does (``runs/r20-random-start-and-kit-library.rst``).
+
 4 Faults found on the way
 =========================
 

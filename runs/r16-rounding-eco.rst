@@ -73,3 +73,7 @@ The flow's own timing after the ECO's extraction stayed at setup +0.020 ns
 and hold +0.057 ns, on the same base path as in the erasure revision. The own
 checks of the revision, among them the reserve left at the FIFO write, ran
 after sign-off and are given in the R16 record.
+
+As for the erasure ECO, the gap to sign-off's +0.166 ns came from the older
+cell library that sign-off read until release 1.0.1. Sign-off now reads the
+kit's release, as the flow does, and both give +0.020 ns.

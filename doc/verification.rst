@@ -49,8 +49,10 @@ Every run starts from random flop and memory values. Each entry of the run
 list in design.json adds ``+verilator+rand+reset+2`` and a seed of its own,
 ``+verilator+seed+1`` to ``+verilator+seed+11`` in the order of section 3, so
 the bench, coverage and mutation checks of sign-off and CI all run from these
-starts. The gate-level runs of sign-off replace the seed with three of their
-own and add a start from all ones.
+starts. The gate-level runs of sign-off, also in Verilator, repeat every run
+on the synthesized and the final netlist with three random starts of their
+own and one from all ones. Icarus, which runs the four-state check, starts
+every flop unknown and cannot start from random values.
 
 The bench powers up as section 5.7 of the specification requires.
 ``ahb_hresetn`` is asserted 1 ns after time zero. ``rst_n`` starts high and is
@@ -371,6 +373,9 @@ G       ``copy_load`` of the slicer        The flag's next value is the combined
                                            copies of the decision, which the reset holds at 0. Applied by
                                            hand, the fault passes the ``reset_core`` and ``reset_both``
                                            runs for ``+seed=1`` to ``+seed=8``, from zeros and from ones.
+                                           With ``scan_mode`` at 1 the core can leave reset with no
+                                           ``clk`` edge and a stale flag, which then loads the copies from
+                                           the decision registers that the reset cleared, so they stay 0.
 ======  =================================  ==============================================================
 
 6.3 Pin monitors
@@ -462,6 +467,38 @@ loaded at every edge                           read
 clock of the combiner's stage-5 gate inverted  gate output rose 4.102 ns after the last
                                                ``clk`` edge
 =============================================  ==============================================
+
+6.4 Draws from random starts
+----------------------------
+
+Since release 1.0.1 every run starts from random values (section 1.1) and
+``reset_core`` ends with its scan-mode phase. Three draws were run on each
+revision with ``signoff run CONFIG --only design,bench,coverage,mutants``, with
+the default seed and with ``--seed 2`` and ``--seed 3``. Bench and coverage
+passed in every run. The survivors are lettered as in section 6.2, and H is
+F's fault on bank 5.
+
+==========  ==============  ============  =============  ====================
+Revision    Draw            All modules   Control logic  Survivors
+==========  ==============  ============  =============  ====================
+base        default seed    30 of 30      18 of 20       A, B
+base        ``--seed 2``    27 of 30      18 of 20       C, D, E, F, G
+base        ``--seed 3``    30 of 30      19 of 20       H
+erasure     default seed    30 of 30      18 of 20       A, B
+erasure     ``--seed 2``    27 of 30      19 of 20       C, D, E, F
+erasure     ``--seed 3``    30 of 30      19 of 20       H
+final       default seed    30 of 30      18 of 20       A, B
+final       ``--seed 2``    27 of 30      19 of 20       C, D, E, F
+final       ``--seed 3``    30 of 30      19 of 20       H
+==========  ==============  ============  =============  ====================
+
+The third draw also holds the lost reset of ``u_output_formatter.credit_return``
+and, in control logic, both faults of the scan-mode bypass of
+``u_reset_sync`` (``rst_n`` inverted and ``scan_mode`` stuck at 0). Before
+release 1.0.1 all three survived. The scan-mode phase of ``reset_core``
+catches each of them (R20 record, section 2). A random start alone does not
+catch the lost reset, since in ``func`` the synchronizer holds the core in
+reset for two ``clk`` edges, at which the flop loads 0.
 
 7 Revisions
 ===========

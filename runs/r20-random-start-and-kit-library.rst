@@ -46,7 +46,7 @@ base, 11 runs, seeds 1 to 6              11 of 66 pass         66 of 66 pass
 base, 11 runs, seeds 1 to 40             -                     440 of 440 pass
 erasure, 12 runs, seeds 1 to 16          -                     192 of 192 pass
 final, 12 runs, seeds 1 to 16            -                     192 of 192 pass
-every revision, from all ones            pass                  pass
+every revision, from all ones            base passes           pass
 =======================================  ====================  ====================
 
 No run failed for a cause in the RTL, so no revision needed a change.
@@ -141,6 +141,9 @@ The random-start runs used the bench as sign-off builds it, with the kit's
 SRAM model, outside sign-off. Sign-off's bench, coverage and mutation checks
 ran on each revision as in section 6 of the verification notes. The timing,
 power, IR drop and record checks, and then whole release runs, were run on
-R19's databases with the kit's library before the release run. The flow's
-views were compared by the same sessions. The full ECO route stage was not
-run again with the older library, since the flow keeps the kit's.
+R19's databases with the kit's library before the release run, and each of
+the three configurations gave SIGNOFF PASS at the release bars there, with
+setup +0.083 / +0.020 / +0.020 ns and hold +0.079 / +0.057 / +0.057 ns. The
+own checks of the base ran on R19's base with the listed reserve miss. The
+full ECO route stage was not run again with the older library, since the
+flow keeps the kit's.

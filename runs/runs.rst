@@ -43,6 +43,10 @@ R18    d47ddaf    final, release PASS         +0.166       0.0           +0.091 
 R19    1001101    base, release PASS          +0.171       0.0           +0.114      0           0          862,350      r19-release-make-signoff
 R19    1001101    erasure, release PASS       +0.167       0.0           +0.091      0           0          866,450      r19-release-make-signoff
 R19    1001101    final, release PASS         +0.166       0.0           +0.091      0           0          868,914      r19-release-make-signoff
+R20    72108fc    R19 layouts, kit library    +0.083       0.0           +0.079      0           0          862,350      r20-random-start-and-kit-library
+R21    72108fc    base, release PASS          +0.083       0.0           +0.079      0           0          862,350      r21-release-make-signoff
+R21    72108fc    erasure, release PASS       +0.020       0.0           +0.057      0           0          866,450      r21-release-make-signoff
+R21    72108fc    final, release PASS         +0.020       0.0           +0.057      0           0          868,914      r21-release-make-signoff
 =====  =========  ==========================  ===========  ============  ==========  ==========  =========  ===========  ==============
 
 From R07 on, the timing figures are sign-off's, on extracted parasitics with
@@ -57,7 +61,11 @@ command of commit 370e53a) were started by hand on that build after the
 first ones stopped on a flag that signoff refuses. R19 is the release run of
 release 1.0: one ``make signoff`` of 1001101 from a clean checkout, which
 built every revision and passed every configuration and own check without
-a stop, in 4 h 21 min.
+a stop, in 4 h 21 min. R20 judged R19's three databases with the kit's cell
+library, release 0.1.4, which sign-off reads from commit 72108fc on; its row
+gives the base. R21 is the release run of release 1.0.1: one ``make signoff``
+of 72108fc from a clean checkout, on the same layouts as R19, with the listed
+reserve miss of the base, in 3 h 36 min.
 
 R02 ran on a Q = 2 netlist of the RTL before Q was set in the top, and R03 on
 the Q = 1 netlist of the same commit. The hold figure before the tree is for

@@ -8,99 +8,111 @@ side by maximum ratio, slices per hierarchical layer and runs two
 decision-feedback passes. Thirteen 512 x 64 SRAMs hold two ping-pong symbol
 buffers and the decisions. Q is 1, chosen at the first synthesis.
 
-**Release 1.0 is signed off, at commit 1001101.** In run R19, one `make
+**Release 1.0.1 is signed off, at commit 72108fc.** In run R21, one `make
 signoff` of that commit, in a new clone with an empty build folder, built the
 base revision, both ECOs on its routed database (erasure-gated feedback, then
 output rounding, which gives the final revision) and the views of every
 revision, ran each configuration's whole sign-off at the release bars
 (`signoff run --release`) and the own checks of each revision, without a stop
-and in 4 h 21 min. All three configurations gave SIGNOFF PASS, and every own
-check and bad input passed (`runs/r19-release-make-signoff.rst`). Later
-commits change only the run records and this README.
+and in 3 h 36 min. All three configurations gave SIGNOFF PASS, and every own
+check and bad input passed but one listed miss, the base revision's decision-
+loop reserve (`runs/r21-release-make-signoff.rst`). Release 1.0.1 keeps the
+layout of release 1.0. Its testbench starts every run from random values, and
+sign-off now times with the kit's cell library. Later commits change only the
+run records and this README.
 
 ![final revision, routed: cells in blue, SRAMs in gold](runs/layout.png)
 
-## Release 1.0: targets and results
+## Release 1.0.1: targets and results
 
-Every figure comes from run R19 (equal to R16's, R17's and R18's) unless the
-source column says otherwise. Timing is at the slow corner (1.08 V, 125 C) in `func`,
-with 5% OCV and extracted parasitics; hold is the worst over both modes and
-all three corners. The final revision carries both ECOs.
+Every figure comes from run R21 unless the source column says otherwise.
+Timing is at the slow corner (1.08 V, 125 C) in `func`, with 5% OCV,
+extracted parasitics and the kit's cell library, release 0.1.4; hold is the
+worst over both modes and all three corners. The final revision carries both
+ECOs.
 
 | Target | Specification | Base | Erasure | Final | Source |
 |---|---|---|---|---|---|
 | sign-off | SIGNOFF PASS, release bars | PASS, 30 checks | PASS, 31 checks | PASS, 31 checks | `signoff run --release` |
 | core clock | 8.203 ns | constrained | constrained | constrained | `constraints/func.sdc` |
-| setup slack | at least 0 | +0.171 ns | +0.167 ns | +0.166 ns | `slack` |
-| hold slack | at least 0 | +0.114 ns | +0.091 ns | +0.091 ns | `slack` |
+| setup slack | at least 0 | +0.083 ns | +0.020 ns | +0.020 ns | `slack` |
+| hold slack | at least 0 | +0.079 ns | +0.057 ns | +0.057 ns | `slack` |
 | slew, capacitance, fanout | Liberty and SDC limits | no miss | no miss | no miss | `electrical` |
 | port skew | within 0.5 ns of the register mean | 0.223 ns | 0.223 ns | 0.224 ns | `clocks` |
 | SRAM clock lead at slow | about 1.0 ns | 0.936 to 1.149 ns | 0.937 to 1.149 ns | 0.937 to 1.150 ns | `make check-clocks` |
-| decision-loop reserve | 0.5 ns, spent by the erasure ECO | 1.223 / 0.646 ns | 1.223 / 0.645 ns | 1.223 / 0.645 ns | `make check-reserves`, cycles A / B |
-| formatter reserve | 2.0 ns, spent by the rounding ECO | 3.220 ns | 3.219 ns | 1.686 ns | `make check-reserves`, FIFO write |
+| decision-loop reserve | 0.5 ns, spent by the erasure ECO | 0.973 / 0.458 ns, missed, listed | 0.972 / 0.457 ns | 0.972 / 0.457 ns | `make check-reserves`, cycles A / B |
+| formatter reserve | 2.0 ns, spent by the rounding ECO | 3.052 ns | 3.051 ns | 1.514 ns | `make check-reserves`, FIFO write |
 | latency, last bin to last soft symbol | at most 18,000 cycles | 16,892 | 16,892 | 16,892 | bench run `workload` |
 | cycles a carrier in pass 3 | at most 2.0 | 2.0 | 2.0 | 2.0 | bench run `workload` |
+| bench from random starts | every run passes | 440 of 440 | 192 of 192 | 192 of 192 | R20, RTL, seeds 1 to 40 / 16 / 16 |
 | utilization | 46% as routed | 45.86% | 45.92% | 45.96% | `make check-utilization` |
 | outline | 3:2, fixed at RTL freeze | 3,060 x 2,040 um | same | same | `goals`, `frozen` |
 | scan chains | 8, seven on `clk` balanced, one on `hclk` | 5,887 flops | 5,919 flops | 5,921 flops | `make check-scan` |
-| static IR drop | 3% per rail | 0.37% | 0.38% | 0.38% | `ir` |
-| power | (reported) | 57.29 mW | 57.60 mW | 57.66 mW | `power` |
+| static IR drop | 3% per rail | 0.38% | 0.38% | 0.38% | `ir` |
+| power | (reported) | 58.16 mW | 58.47 mW | 58.54 mW | `power` |
 | DRC and LVS | no violation | 0, clean | 0, clean | 0, clean | `drc`, `lvs` |
 | mutants, default draw | 85% of 30, 70% of 20 | 30 / 18 | 30 / 18 | 30 / 18 | `mutants` |
+| mutants, `--seed 2` | 85% of 30, 70% of 20 | 27 / 18 | 27 / 19 | 27 / 19 | `mutants`, R20 |
+| mutants, `--seed 3` | 85% of 30, 70% of 20 | 30 / 19 | 30 / 19 | 30 / 19 | `mutants`, R20 |
 
-Each ECO kept the macros, pins, pin order, outline, grid and clock-tree
-buffers (`frozen`). Its counts, from sign-off against its start database,
-lie well within one percent of the base's 52,733 placed cells:
+Release 1.0 (R19) gave setup +0.171 / +0.167 / +0.166 ns and hold +0.114 /
++0.091 / +0.091 ns on the same layout. Those figures were read with the older
+copy of the cell library, release 0.1.3, that sign-off took from the flow
+scripts' platform while the flow read the kit's release 0.1.4. The difference
+lies wholly in the library (`runs/r20-random-start-and-kit-library.rst`). The
+flow's own timing now equals sign-off's. The base keeps 0.458 ns in cycle B of
+the decision loop with the kit's library, 42 ps under the 0.5 ns that the plan
+kept for the erasure gate. The erasure ECO that the reserve was kept for has
+landed and spent 1 ps of it. The miss stands in `signoff/pending`.
 
-| Change | Added | Removed | Resized | Moved | Limit | Nets rerouted | Record |
-|---|---|---|---|---|---|---|---|
-| erasure-gated feedback | 298 | 73 | 2 | 1 | 527 each | 473 | `runs/r16-erasure-eco.rst` |
-| output rounding | 415 | 128 | 0 | 0 | 527 each | 510 | `runs/r16-rounding-eco.rst` |
-
-What was run, in R19: the whole `signoff run --release` of each configuration
-(bench with the revision's patched testbench and cases, coverage, mutants,
-gate-level simulation, equivalence and RTL match, crossings, frozen items,
+What was run, in R21: the whole `signoff run --release` of each configuration
+(bench with the revision's patched testbench and cases, every run from a
+random start, coverage, mutants, gate-level simulation from three random
+starts and from all ones, equivalence and RTL match, crossings, frozen items,
 placement, routing, antennas, power, IR drop, DRC, LVS, timing and
 constraints), the own checks on each revision (scan shift, utilization, SRAM
 clock lead, reserves, pin monitors, and on both changes the skew and latency
 of the clock leaves that gained flops) and the own checks' bad inputs on the
 base, with the leaf check's on the erasure revision. `make handoff` ran on
-R19's build and wrote both revisions' views. Not run in R19: the kit's extra
-DRC rules, which the release bars leave out on a block of over 10,000 cells;
-they passed on all three revisions in R16 and on the base and final revisions
-in R17.
+R21's build and wrote both revisions' views. The mutant draws with seeds 2
+and 3 and the random-start sweeps ran in R20, on the bench of commit 72108fc.
+Not run in R21: the kit's extra DRC rules, which the release bars leave out
+on a block of over 10,000 cells (they passed on all three revisions in R16
+and on the base and final revisions in R17), and a record run, so
+`runs/signoff.csv` still holds release 1.0's figures, which the record check
+found within 2% of R21's.
 
 ## Closed and open
 
 Closed: specification and interface description of all three revisions,
-integration notes for the base and final revisions, plan review table (rows
-5 and 10 closed by R16), bit-exact reference model with its cases, the RTL
-of every unit at Q = 1, the self-checking testbench and the patched benches
-of both ECOs, the constraints of both modes, the flow from synthesis to GDS
-with its own clock tree, repair on extracted routes and a last limit check,
-the ECO stages on the routed database, the hand-off views and the project's
-own checks, and release 1.0 from one clean `make signoff` (R19). The hold
-cells fell from 1,496 (R13) to 520 in the base once the
-scan chains were re-stitched after the tree (R15, R16).
+with power-up and the scan-mode reset, integration notes for the base and
+final revisions, plan review table (rows 5 and 10 closed by R16), bit-exact
+reference model with its cases, the RTL of every unit at Q = 1, the
+self-checking testbench, which starts every run from random values, and the
+patched benches of both ECOs, the constraints of both modes, the flow from
+synthesis to GDS with its own clock tree, repair on extracted routes and a
+last limit check, the ECO stages on the routed database, the hand-off views
+and the project's own checks, release 1.0 from one clean `make signoff`
+(R19) and release 1.0.1 from another (R21). The failures from random starts
+came from the bench's power-up, not from the RTL, so no revision changed
+(`doc/verification.rst`, section 1.1). The scan-mode phase of the
+`reset_core` run catches the lost reset of `credit_return` and both faults
+of the reset bypass. Sign-off, the flow and the reserve check read one cell
+library, the kit's release 0.1.4, so the flow's own ECO timing equals
+sign-off's.
 
 Open:
 
-* the bench fails from a random start state (`+verilator+rand+reset+2`,
-  `reset_core +seed=6`: `sym_valid` high at cycle 0, before the first edge),
-  and a mutant of the third draw (a lost reset of
-  `u_output_formatter.credit_return`) survives for the same reason;
-* the flow's own timing after each ECO reads +0.020 ns on a coefficient-
-  generator path whose first flop's output gained a scan link to a new
-  flop; sign-off reads +0.167 ns;
+* the base revision keeps 0.458 ns in cycle B of the decision loop with the
+  kit's cell library, 42 ps under the plan's 0.5 ns reserve for the erasure
+  gate (0.646 ns with the older copy that sign-off read up to release 1.0);
+  the erasure ECO spent 1 ps of it, and the miss stands in `signoff/pending`;
+* `runs/signoff.csv` holds release 1.0's figures, read with the older cell
+  library; `make signoff-record` has not been run since;
+* mutants that no port shows survive each draw, as `doc/verification.rst`,
+  sections 6.2 and 6.4, explains for each;
 * the clock tree spreads 0.42 ns at slow after routing, against the flow's
-  own window of 0.45 ns;
-* the own reserve check reads the ORFS platform's standard-cell Liberty,
-  release 0.1.3, while the kit holds 0.1.4;
-* up to R16 the Liberty views were written from `func.sdc` with its input
-  driver, which OpenROAD counts into each arc from the clock pin; the view
-  stage now drops that line (`doc/integration.rst`, section 1). On R17's
-  base at the fast corner the driver had made every clock-to-output arc 21
-  to 36 ps longer (`runs/r17-clean-release.rst`, section 5).
+  own window of 0.45 ns.
 
 ## Layout of the repository
 

@@ -16,6 +16,7 @@ export BUILD_DIR DESIGN_JSON
 
 include scripts/checks.mk
 include eco/eco.mk
+include grade/grade.mk
 
 .PHONY: all synth floorplan place cts route final views ci signoff check-floorplan \
         ci-function ci-model ci-xprop ci-xprop-case ci-flow ci-early ci-floorplan ci-floorplan-case FORCE
@@ -28,8 +29,13 @@ all: final
 # ================================================================
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 SETTINGS  := flow/settings.tcl flow/common.tcl constraints/func.sdc constraints/flow.sdc
+# A speed grade's settings and period join every stage's inputs.
+GRADE     ?=
+GRADE_SETTINGS := $(if $(GRADE),grade/$(GRADE)/settings.tcl grade/$(GRADE)/period.sdc)
+SETTINGS  += $(GRADE_SETTINGS)
+export GRADE
 
-SYNTH_INPUTS     := flow/synth.tcl flow/abc.script flow/settings.tcl $(DESIGN_JSON) $(RTL_FILES)
+SYNTH_INPUTS     := flow/synth.tcl flow/abc.script flow/settings.tcl $(GRADE_SETTINGS) $(DESIGN_JSON) $(RTL_FILES)
 FLOORPLAN_INPUTS := flow/floorplan.tcl $(SETTINGS) $(BUILD_DIR)/1_synth.v
 MACROS_INPUTS    := flow/macros.tcl $(SETTINGS) $(BUILD_DIR)/2_1_floorplan.odb
 PINS_INPUTS      := flow/pins.tcl flow/pins/south.order flow/pins/west.order $(SETTINGS) $(BUILD_DIR)/2_2_macros.odb
@@ -150,20 +156,21 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.stamp
 VIEW_CORNERS := slow typ fast
 
 # Views of one revision, from its 6_final.gds: $(1) is the revision's
-# build folder.
+# build folder, $(2) the speed grade, if any.
 define revision_views
-$(1)/7_views.stamp: flow/views.tcl flow/settings.tcl constraints/func.sdc $(1)/6_final.gds FORCE
+$(1)/7_views.stamp: flow/views.tcl flow/settings.tcl constraints/func.sdc $(if $(2),grade/$(2)/settings.tcl grade/$(2)/period.sdc) \
+        $(1)/6_final.gds FORCE
 	$$(stamp)
 $(1)/views/$(DESIGN).lef: $(1)/7_views.stamp
 	@mkdir -p $(1)/logs
 	@for corner in $(VIEW_CORNERS); do \
 	    echo "== 7_views_$$$$corner ($(1))"; \
-	    BUILD_DIR=$(1) VIEW_CORNER=$$$$corner $(OPENROAD) flow/views.tcl > $(1)/logs/7_views_$$$$corner.log 2>&1 \
+	    GRADE=$(2) BUILD_DIR=$(1) VIEW_CORNER=$$$$corner $(OPENROAD) flow/views.tcl > $(1)/logs/7_views_$$$$corner.log 2>&1 \
 	        || { tail -40 $(1)/logs/7_views_$$$$corner.log; exit 1; }; \
 	done
 endef
 
-$(eval $(call revision_views,$(BUILD_DIR)))
+$(eval $(call revision_views,$(BUILD_DIR),$(GRADE)))
 
 views: $(BUILD_DIR)/views/$(DESIGN).lef
 
@@ -178,6 +185,9 @@ HANDOFF_DIR := build/handoff
 
 $(eval $(call revision_views,$(FINAL_DIR)))
 $(eval $(call revision_views,$(ECO_DIR)/erasure))
+ifeq ($(GRADE),)
+$(eval $(call revision_views,$(G16_DIR),g16))
+endif
 
 define handoff_copy
 	@rm -rf $(HANDOFF_DIR)/$(2)
@@ -188,14 +198,18 @@ define handoff_copy
 	cp constraints/func.sdc constraints/shift.sdc flow/pins/south.order flow/pins/west.order $(HANDOFF_DIR)/$(2)/
 endef
 
-.PHONY: handoff handoff-base handoff-final
-handoff: handoff-base handoff-final
+.PHONY: handoff handoff-base handoff-final handoff-g16
+handoff: handoff-base handoff-final handoff-g16
 
 handoff-base: $(BUILD_DIR)/views/$(DESIGN).lef
 	$(call handoff_copy,$(BUILD_DIR),base)
 
 handoff-final: $(FINAL_DIR)/views/$(DESIGN).lef
 	$(call handoff_copy,$(FINAL_DIR),final)
+
+handoff-g16: $(G16_DIR)/views/$(DESIGN).lef
+	$(call handoff_copy,$(G16_DIR),g16)
+	cp grade/g16/period.sdc $(HANDOFF_DIR)/g16/
 
 # ================================================================
 # Floorplan and scan check
@@ -246,7 +260,7 @@ ci-floorplan-case:
 
 ci:
 	@passed=0; failed=0; \
-	for step in ci-function ci-model ci-xprop ci-xprop-case check-pins check-pins-case ci-flow ci-early ci-floorplan ci-floorplan-case; do \
+	for step in ci-function ci-model ci-xprop ci-xprop-case check-pins check-pins-case check-loop-case ci-flow ci-early ci-floorplan ci-floorplan-case; do \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "PASS $$step"; \
 	    else \
@@ -271,10 +285,10 @@ ci:
 # leaf check on the erasure revision. The ECO leaf check of each change
 # reads its start revision's parasitics too. A revision's summary names
 # every step that failed.
-REVISIONS     := base erasure rounding
+REVISIONS     := base erasure rounding g16
 SIGNOFF_CORES := 7
 OWN_CHECKS    := check-scan check-utilization check-clocks check-reserves check-pins
-OWN_CASES     := check-scan-case check-utilization-case check-clocks-case check-reserves-case check-pins-case
+OWN_CASES     := check-scan-case check-utilization-case check-clocks-case check-reserves-case check-pins-case check-loop-case
 
 # make signoff applies the release bars (--release): nothing may be open,
 # every figure must lie within 2% of runs/signoff.csv (the record check),
@@ -289,30 +303,39 @@ SIGNOFF_FLAGS ?= --release
 rev_config_base      := $(CONFIG)
 rev_config_erasure   := signoff/$(DESIGN)_erasure.toml
 rev_config_rounding  := signoff/$(DESIGN)_rounding.toml
+rev_config_g16       := signoff/$(DESIGN)_g16.toml
 rev_out_base         := build/signoff-$(DESIGN)
 rev_out_erasure      := build/signoff-$(DESIGN)-erasure
 rev_out_rounding     := build/signoff-$(DESIGN)-rounding
+rev_out_g16          := build/signoff-$(DESIGN)-g16
 rev_build_base       := $(BUILD_DIR)
 rev_build_erasure    := $(ECO_DIR)/erasure
 rev_build_rounding   := $(ECO_DIR)/rounding
+rev_build_g16        := $(G16_DIR)
 rev_checks_base      := build/checks
 rev_checks_erasure   := build/checks-erasure
 rev_checks_rounding  := build/checks-rounding
+rev_checks_g16       := build/checks-g16
 rev_design_base      := $(DESIGN_JSON)
 rev_design_erasure   := $(ECO_DIR)/erasure/src/design.json
 rev_design_rounding  := $(ECO_DIR)/rounding/src/design.json
+rev_design_g16       := $(G16_DESIGN)
 rev_reserves_base    :=
 rev_reserves_erasure := LOOP_RESERVE=0
 rev_reserves_rounding:= LOOP_RESERVE=0 ROUNDING_RESERVE=0
+rev_reserves_g16     := GRADE=g16 LOOP_RESERVE=0 ROUNDING_RESERVE=0
 rev_inputs_base      := $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/views/$(DESIGN).lef
 rev_inputs_erasure   := $(ECO_DIR)/erasure/6_final.gds $(ECO_DIR)/erasure/views/$(DESIGN).lef
 rev_inputs_rounding  := $(ECO_DIR)/rounding/6_final.gds $(ECO_DIR)/rounding/views/$(DESIGN).lef
+rev_inputs_g16       := $(G16_DIR)/6_final.gds $(G16_DIR)/views/$(DESIGN).lef $(FINAL_DIR)/views/$(DESIGN).lef
 rev_steps_base       := $(OWN_CHECKS) $(OWN_CASES)
 rev_steps_erasure    := $(OWN_CHECKS) check-eco-leaves check-eco-leaves-case
 rev_steps_rounding   := $(OWN_CHECKS) check-eco-leaves
+rev_steps_g16        := $(OWN_CHECKS) check-views
 rev_leaves_base      :=
 rev_leaves_erasure   := ECO_SUMMARY=$(ECO_DIR)/erasure/summary.txt START_ROUTED=$(BUILD_DIR)/6_final.odb \
                         START_PARASITICS=$(rev_out_base)/parasitics
+rev_leaves_g16       := VIEWS_REFERENCE=$(FINAL_DIR)/views VIEWS_CANDIDATE=$(G16_DIR)/views
 rev_leaves_rounding  := ECO_SUMMARY=$(ECO_DIR)/rounding/summary.txt START_ROUTED=$(ECO_DIR)/erasure/6_final.odb \
                         START_PARASITICS=$(rev_out_erasure)/parasitics
 

@@ -21,3 +21,11 @@ if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
 # every mode, so that repair gives those reset pins their delay.
 unset_path_exceptions -hold -from [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports rst_n]
+
+# Slew bound of a speed grade, set in its settings. The release keeps
+# the Liberty's own limit. It is set on the design, since repair_design
+# ignores a limit set with -data_path on the clocks. Repair leaves clock
+# nets alone, so in effect it bounds the data nets.
+if {[info exists ::data_slew_limit] && $::data_slew_limit ne ""} {
+    set_max_transition $::data_slew_limit [current_design]
+}

@@ -5,7 +5,14 @@
 # ================================================================
 # Clocks
 # ================================================================
-create_clock -name clk  -period 8.203  [get_ports clk]
+# The core period and the scan ports' budget, 25% of it. A speed grade
+# sets both before this file is read (grade/g16/period.sdc); the values
+# below are release 1.0.1's.
+if {![info exists ::clk_period]} {
+    set ::clk_period  8.203
+    set ::scan_budget 2.051
+}
+create_clock -name clk  -period $::clk_period [get_ports clk]
 create_clock -name hclk -period 16.666 [get_ports hclk]
 
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
@@ -55,9 +62,9 @@ set_output_delay {*}$clk_outside -min 0.0   [get_ports {sym_data[*] sym_valid}]
 
 # Scan chains 0 to 6 and test controls. scan_en reaches the hclk flops
 # under the bound between the clocks below.
-set_input_delay  {*}$clk_outside -max 2.051 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en scan_mode}]
+set_input_delay  {*}$clk_outside -max $::scan_budget [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en scan_mode}]
 set_input_delay  {*}$clk_outside -min 0.0   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en scan_mode}]
-set_output_delay {*}$clk_outside -max 2.051 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$clk_outside -max $::scan_budget [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$clk_outside -min 0.0   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # ================================================================
@@ -84,7 +91,7 @@ set_output_delay {*}$hclk_outside -min 0.0   [get_ports scan_out[7]]
 # the fabric side's level synchronizer. The zero input delay only gives
 # OpenSTA a start for the bound, and one core period bounds every path.
 set_input_delay 0.0 -clock clk [get_ports rst_n]
-set_max_delay 8.203 -from [get_ports rst_n]
+set_max_delay $::clk_period -from [get_ports rst_n]
 # The synchronizers absorb the release, so the input has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -94,9 +101,9 @@ set_false_path -hold -from [get_ports rst_n]
 # The clocks are asynchronous. Each crossing enters a two-stage
 # synchronizer or is held stable under a synchronized request or
 # acknowledge, so one core period bounds it.
-set_max_delay 8.203 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
 # Bounded as above.
-set_max_delay 8.203 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Synchronizers absorb a hold miss between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 # As above, in the other direction.

@@ -148,3 +148,117 @@ The faults are listed below with their severity and fix.
        layer and modulation travel with the carrier, so carriers in flight
        keep their own symbol's configuration at no cost in throughput.
      - bench run ``config``
+
+3 Speed grade review
+====================
+
+The plan of the speed grade g16 was reviewed in the same way, by a reader who
+had no part in it and was given only the requirements and the plan. Its faults
+are listed below, after those found in the plan before it was issued (G1 to
+G6). A case that the review raised on Q, taking the outline's 46% as a
+sign of Q = 2, is answered by the specification's section 1, where Q = 1
+was fixed after the first synthesis, and is not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - At Q = 2, decision k-3 of the current pass reaches carrier k through
+       the rebuild of bin k-2 and the combiner's products. A stage there
+       gives carrier k a stale decision, or slows issue above 2.0 cycles a
+       carrier.
+     - serious
+     - Stages only where no current-pass decision enters. At Q = 1 that is
+       the leakage and weight-by-bin products and the coupling coefficients.
+     - bench runs ``workload`` (``FIGURE carrier_cycles`` at 2.0) and every
+       pass-2 and pass-3 comparison with the model, on the grade
+   * - G2
+     - 1,000 to 2,000 added scan flops in the fixed outline give 47 to 48% as
+       routed, outside 46% +/- 0.5.
+     - serious
+     - Stages only on paths that a report shows failing, counted at
+       synthesis (the weight-by-bin split, 33,143 um2, was left out), and
+       fewer delay cells in the clock tree.
+     - ``make check-utilization`` on the routed grade
+   * - G3
+     - Naming the level ``ici_canceller_g16`` renames module, macro, cell and
+       top cell, so the chip cannot swap the views and the locked bench does
+       not elaborate.
+     - serious
+     - Only the configuration, its limits and its build folder carry the
+       grade's name.
+     - the locked bench in the grade's sign-off, and ``make check-views``
+   * - G4
+     - The final revision's worst path, +0.020 ns at 8.203 ns, misses by
+       0.49 ns at 7.690 ns and is not in the plan.
+     - minor
+     - The twenty worst paths are named at the first placement.
+     - run record R22
+   * - G5
+     - Three added cycles hold 1.5 more carriers, which needs two more FIFO
+       entries, not one.
+     - minor
+     - 32 + ceil(n / 2) entries for n added cycles. The grade adds none.
+     - bench runs ``workload`` and ``backpressure``
+   * - G6
+     - The scan budget was given in nanoseconds and as 25% of the period,
+       2.051 or 1.923 ns.
+     - minor
+     - Scan ports at 25% of the period, 1.923 ns in ``func``.
+     - sign-off's port timing in ``func`` and ``shift``
+   * - G7
+     - The decision memory is read on the cycle of a bank read and written at
+       an odd distance from it. An odd number of added cycles makes the
+       distance even, and every eighth carrier's read meets a write.
+     - serious
+     - The grade adds no cycle between request and decision write.
+     - ``make check-pins`` on the grade (decision memory written at the edge
+       of a bank read)
+   * - G8
+     - One stage on the four real products of each of 8 complex products,
+       the registered select and two more FIFO entries come to about 850
+       flops, 0.056 mm2, against the 0.033 mm2 left in the window.
+     - serious
+     - As G2. The grade adds 37 flops at synthesis.
+     - ``make check-utilization`` on the routed grade
+   * - G9
+     - Paths with R21 slack below +0.513 ns fail at 7.690 ns. A placed WNS of
+       -0.38 ns passes the routing gate, and routing does not recover it.
+     - serious
+     - The R21 endpoints below +0.513 ns at 7.690 ns are listed, and the grade
+       is routed only with positive placed slack.
+     - run record R22
+   * - G10
+     - One select copy for a column of three pairs spans about 1,000 um and
+       drives about 118 fF.
+     - minor
+     - One select flop for each macro, beside its capture flops, whose load
+       is the macro's 64 select gates.
+     - the flow's flop-load report, run record R22
+   * - G11
+     - The SRAM read budget reads 1.4 ns where 7.690 + 1.0 - 6.77 - 0.25 gives
+       1.67 ns, and delay above the register trunk's branch point is not
+       common to the SRAM paths, so its derate is not credited there.
+     - minor
+     - The read budget is derived with the derate of the branch (about
+       1.45 ns), and the fast-corner write hold is judged by sign-off.
+     - sign-off's timing at the slow and fast corners
+   * - G12
+     - Scan chain 7 runs on ``hclk``, where 25% of the period is 4.167 ns, not
+       1.923 ns.
+     - minor
+     - Chain 7 keeps 25% of the ``hclk`` period.
+     - sign-off's port timing in ``func``
+   * - G13
+     - 63 mW scales 59.1 mW by the clock alone and leaves out the added
+       flops. If release 1.0.1's drop exceeds 2.81%, the grade exceeds 3%.
+     - minor
+     - The integration notes give the grade's power and drop from its
+       sign-off run.
+     - sign-off's power and IR checks

@@ -599,3 +599,65 @@ register directly.
 Two reserves are held for later changes. The channel-state weight reaches the
 stage ahead of the loop, and the loop keeps 0.5 ns of slack. The formatter's
 last stage before the FIFO write keeps 2 ns.
+
+9 Speed grade g16
+=================
+
+The speed grade g16 is the final revision's function at a ``clk`` period of
+7.690 ns (130.032 MHz, 16 times the 512/63 MHz sample rate). It is a new
+implementation from RTL, not an ECO, and replaces the final revision in the
+chip without change to the chip's floorplan. Module, LEF macro, Liberty cell
+and GDS top cell keep the name ``ici_canceller``. Ports, registers, fields,
+outline, pins, pin order, macros and supply straps are the final revision's,
+and ``hclk``, uncertainties, modes and the port budgets of section 8 are
+unchanged. The scan ports keep 25% of the core period, 1.923 ns in ``func``.
+
+9.1 Pipeline
+------------
+
+The grade adds no cycle. Latency, throughput and every access cycle of
+section 6.1 are the final revision's, so the decision writes keep their odd
+distance from the reads, the output FIFO keeps its 32 entries and credits,
+and the burst of section 2.5 stays at 34 soft symbols. The RTL changes are
+listed below. Each moves a register inside one cycle's logic and keeps its
+result in the same cycle as before.
+
+======================  ===========================================  ======================================
+Unit                    Change                                       Reason
+======================  ===========================================  ======================================
+coefficient generator   each real product of a slope part and a      the final revision's worst path, a
+                        tap part is registered as two partial        tap register to a product register
+                        products, of the tap's signed upper and      through 27 cells
+                        unsigned lower five bits, and the complex
+                        sums of the next cycle add the four terms
+symbol buffer           the gate enable of the read-data register    the select flops were drawn towards
+                        has its own flop, so the select flop of      the core by the enable, and a size-1
+                        each macro sits beside its capture flops     select flop drove 236 fF
+                        and selects within its column
+slicer                  the loop register holds each part of u as    cycle B kept 0.46 ns at 8.203 ns and
+                        its sign and one's complement magnitude      cycle A 0.97 ns
+======================  ===========================================  ======================================
+
+The same split of the weight-by-bin products in the combiner was built and
+left out. It added 33,143 um2 at synthesis, 0.54 points of utilization, and
+the trial placement met those paths without it.
+
+No decision of the current pass enters a product that takes a partial-product
+register. At Q = 1 the current pass's decisions reach carrier k only from
+carriers k-1 and k-2, through the coupling coefficients C1s and C2s as a
+select and an add in cycle A and cycle 5. The leakage coefficients take only
+the slope and the kernel. The bit-exact result of every product is
+unchanged, because a product p = a (32 h + l) is formed as 32 a h + a l with h
+signed and l from 0 to 31.
+
+9.2 Decision loop
+-----------------
+
+The loop keeps its two cycles. Cycle A selects the multiples of C1s by the
+copies of the previous decision, subtracts them from W and registers each part
+of u as its sign and its one's complement magnitude m, which is u for u >= 0
+and -u - 1 below. Cycle B compares m with the thresholds 2Gs, 4Gs and 6Gs and
+loads the decision and its four copies. The combined symbol that the formatter
+takes is formed again from sign and magnitude after the register. A monitor in
+the testbench runs of the project's pin check compares, in each cycle A, the
+copies with the decision sliced in the cycle before.

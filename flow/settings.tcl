@@ -101,6 +101,13 @@ set gate_span            250.0
 set gate_levels          2
 set pad_cells            {sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_2 0.10}
 set pad_tolerance        0.08
+set balance_sizes        {}
+set balance_rounds       2
+set free_group_span      0.0
+set free_group_cell      sg13g2_buf_2
+set equal_repeaters      0
+set balanced_top         0
+set report_insertion     0
 set latency_window       0.45
 set sram_clock_lead      1.0
 set sram_branch_buffer   sg13g2_buf_16
@@ -113,6 +120,18 @@ set slew_margin          20
 set cap_margin           20
 set hold_margin          0.1
 
+# Data slew bound (ns) and largest load (fF) of a size-1 flop's output
+# net after placement repair, both off unless a speed grade sets them
+set data_slew_limit      {}
+set flop_load_limit_ff   {}
+set flop_load_buffer     sg13g2_buf_4
+
+# Clustered buffer tree of a reset net, off unless a speed grade names
+# the net. Its buffers are listed by level from the sinks up.
+set reset_tree_net       {}
+set reset_tree_fanout    8
+set reset_tree_buffers   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # ================================================================
 # Routing
 # ================================================================
@@ -121,3 +140,11 @@ set clock_layers         Metal3-Metal5
 set layer_adjustment     {Metal2 0.25 Metal3 0.25 Metal4 0.05 Metal5 0.05}
 set rcx_rules            $platform_dir/IHP_rcx_patterns.rules
 set spef_cap_scale       {slow 1.12 fast 0.88}
+
+# ================================================================
+# Speed grade
+# ================================================================
+# A speed grade's own settings, named by GRADE, override those above.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source grade/$::env(GRADE)/settings.tcl
+}

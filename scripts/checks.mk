@@ -16,9 +16,10 @@ UTILIZATION_CASE := tests/cases/utilization_removed_cells.tcl
 CLOCKS_CASE      := tests/cases/clocks_lead_target.tcl
 RESERVES_CASE    := tests/cases/reserves_loop_target.tcl
 PINS_CASE        := tests/cases/pins_decision_enable.sed
+LOOP_CASE        := tests/cases/loop_late_copies.sed
 
 .PHONY: check-scan check-scan-case check-utilization check-utilization-case check-clocks check-clocks-case \
-        check-reserves check-reserves-case check-pins check-pins-case
+        check-reserves check-reserves-case check-pins check-pins-case check-loop-case
 
 # Runs a check into its log and prints its verdict line. A check that
 # stops without a verdict, or passes with an error status, fails.
@@ -75,6 +76,16 @@ check-pins-case:
 	    ! cmp -s rtl/slicer.sv $(CHECKS_DIR)/pins-case/rtl/slicer.sv && \
 	    PIN_DIR=$(CHECKS_DIR)/pins-case/run scripts/pin_bench.sh $(CHECKS_DIR)/pins-case/rtl,\
 	    SRAMs enabled during core reset,$(PINS_CASE))
+
+# Decision copies loaded a cycle late, a loop of three cycles
+check-loop-case:
+	$(call check_rejects,check-loop-case,\
+	    rm -rf $(CHECKS_DIR)/loop-case && mkdir -p $(CHECKS_DIR)/loop-case/rtl && \
+	    cp rtl/*.sv $(CHECKS_DIR)/loop-case/rtl/ && \
+	    sed -i -f $(LOOP_CASE) $(CHECKS_DIR)/loop-case/rtl/slicer.sv && \
+	    ! cmp -s rtl/slicer.sv $(CHECKS_DIR)/loop-case/rtl/slicer.sv && \
+	    PIN_DIR=$(CHECKS_DIR)/loop-case/run scripts/pin_bench.sh $(CHECKS_DIR)/loop-case/rtl,\
+	    not the decision .* sliced in the cycle before,$(LOOP_CASE))
 
 # ================================================================
 # Utilization
@@ -162,3 +173,26 @@ check-eco-leaves-case:
 	    $(call eco_leaves_start,slow,$(CHECKS_DIR)/eco-leaves-case) && \
 	    LEAVES_CASE=$(LEAVES_CASE) $(call eco_leaves_judge,slow,$(CHECKS_DIR)/eco-leaves-case),\
 	    ^FAIL eco-leaves at slow: [0-9]+ faults,$(LEAVES_CASE))
+
+# ================================================================
+# Hand-off views of a speed grade
+# ================================================================
+# A grade replaces the revision's views in the chip, so its abstract and
+# timing models must keep the revision's macro, cell and pins.
+VIEWS_REFERENCE ?= build/eco/rounding/views
+VIEWS_CANDIDATE ?= build/g16/views
+VIEWS_CASE      := tests/cases/views_renamed_pin.sed
+.PHONY: check-views check-views-case
+
+check-views:
+	$(call check_verdict,check-views,python3 scripts/check_views.py $(VIEWS_REFERENCE) $(VIEWS_CANDIDATE))
+
+# The symbol ready pin renamed in a copy of the candidate's abstract
+check-views-case:
+	$(call check_rejects,check-views-case,\
+	    rm -rf $(CHECKS_DIR)/views-case && mkdir -p $(CHECKS_DIR)/views-case && \
+	    cp $(VIEWS_CANDIDATE)/$(DESIGN).lef $(VIEWS_CANDIDATE)/*.lib $(CHECKS_DIR)/views-case/ && \
+	    sed -i -f $(VIEWS_CASE) $(CHECKS_DIR)/views-case/$(DESIGN).lef && \
+	    ! cmp -s $(VIEWS_CANDIDATE)/$(DESIGN).lef $(CHECKS_DIR)/views-case/$(DESIGN).lef && \
+	    python3 scripts/check_views.py $(VIEWS_CANDIDATE) $(CHECKS_DIR)/views-case,\
+	    ^FAIL views: 2 differences$$,$(VIEWS_CASE))

@@ -3,17 +3,6 @@
 # ----------------------------------------------------------------
 
 # ================================================================
-# Modes
-# ================================================================
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ================================================================
 # Corners
 # ================================================================
 # The kit's own cell library, release 0.1.4, which the flow reads. Without

@@ -2,7 +2,7 @@
 # ici_canceller.toml  Sign-off configuration of ici_canceller
 # ----------------------------------------------------------------
 
-include  = ["signoff/ici_canceller.limits.toml", "signoff/ici_canceller.common.toml"]
+include  = ["signoff/ici_canceller.limits.toml", "signoff/ici_canceller.common.toml", "signoff/ici_canceller.modes.toml"]
 design   = "design.json"
 patience = 3
 

@@ -2,7 +2,7 @@
 # ici_canceller_erasure.toml  Sign-off of the erasure ECO revision
 # ----------------------------------------------------------------
 
-include  = ["signoff/ici_canceller.limits.toml", "signoff/ici_canceller.common.toml"]
+include  = ["signoff/ici_canceller.limits.toml", "signoff/ici_canceller.common.toml", "signoff/ici_canceller.modes.toml"]
 design   = "build/eco/erasure/src/design.json"
 patience = 3
 

@@ -2,7 +2,7 @@
 # ici_canceller_rounding.toml  Sign-off of the rounding ECO revision
 # ----------------------------------------------------------------
 
-include  = ["signoff/ici_canceller.limits.toml", "signoff/ici_canceller.common.toml"]
+include  = ["signoff/ici_canceller.limits.toml", "signoff/ici_canceller.common.toml", "signoff/ici_canceller.modes.toml"]
 design   = "build/eco/rounding/src/design.json"
 patience = 3
 

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------
-// pin_monitors.sv  Monitors of SRAM pins, captures and clock gates
+// pin_monitors.sv  Monitors of SRAM pins, clock gates and the loop
 // ----------------------------------------------------------------
 `timescale 1ns / 1ps
 
@@ -140,6 +140,46 @@ module buffer_monitor (
   always @(negedge clock) begin
     buffer_posted = 1'b1;
     buffer_word   = read_data;
+  end
+endmodule
+
+// ----------------------------------------------------------------
+// Decision loop
+// ----------------------------------------------------------------
+// Cycle A of a carrier must use the decision that the slicer formed in
+// the cycle just before it, so the loop closes in two cycles. The copies
+// that drive cycle A are compared with the sliced and flagged decision of
+// the previous cycle B, and cycle A never follows cycle A.
+module loop_monitor (
+  input logic            clock,
+  input logic            rst_n,
+  input logic            combined_valid,
+  input logic            slice_load,
+  input logic [3:0][7:0] copy_level,
+  input logic [7:0]      next_re,
+  input logic [7:0]      next_im,
+  input logic            ahead_zero
+);
+  import bench_pkg::fail;
+
+  logic [3:0][7:0] expected;
+  logic            sliced_before = 1'b0;
+  logic            loop_before   = 1'b0;
+
+  always @(negedge clock) begin
+    if (!rst_n) begin
+      sliced_before = 1'b0;
+      loop_before   = 1'b0;
+    end else begin
+      if (combined_valid && loop_before)
+        fail($sformatf("%m: cycle A in two consecutive cycles"));
+      if (combined_valid && sliced_before && copy_level !== expected)
+        fail($sformatf("%m: cycle A uses %h, not the decision %h sliced in the cycle before", copy_level, expected));
+      loop_before   = combined_valid;
+      sliced_before = slice_load;
+      for (int c = 0; c < 4; c++)
+        expected[c] = ((c == 0 || c == 3) ? next_re : next_im) & {8{~ahead_zero}};
+    end
   end
 endmodule
 
@@ -295,6 +335,17 @@ bind sram_512x64 capture_monitor u_capture_monitor (
 bind symbol_buffer buffer_monitor u_buffer_monitor (
   .clock     (clk),
   .read_data (read_data)
+);
+
+bind slicer loop_monitor u_loop_monitor (
+  .clock          (clk),
+  .rst_n          (rst_n),
+  .combined_valid (combined_valid),
+  .slice_load     (slice_load),
+  .copy_level     (copy_level),
+  .next_re        (next_re),
+  .next_im        (next_im),
+  .ahead_zero     (ahead_zero)
 );
 
 bind sg13g2_slgcp_1 gate_monitor u_gate_monitor (

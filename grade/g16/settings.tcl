@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------
+# settings.tcl  Flow settings of the speed grade g16
+# ----------------------------------------------------------------
+# Sourced at the end of flow/settings.tcl when GRADE is g16. Each entry
+# overrides release 1.0.1's setting of the same name.
+
+# ================================================================
+# Clock
+# ================================================================
+source grade/g16/period.sdc
+set synth_period_ps      7690
+
+# ================================================================
+# Placement and repair
+# ================================================================
+# Data slews stay within the Liberty's 0.64 ns table point, 8% of the
+# period, in place of the 2.507 ns table end.
+set data_slew_limit      0.60
+set flop_load_limit_ff   60.0
+set reset_tree_net       rst_n_sync
+
+# ================================================================
+# Clock tree
+# ================================================================
+set free_group_span      250.0
+set free_group_cell      sg13g2_buf_2
+set equal_repeaters      1
+set balanced_top         1
+set balance_sizes        {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set balance_rounds       5
+set pad_tolerance        0.03
+set report_insertion     1

@@ -98,7 +98,7 @@ proc new_name {kind} {
 # then across, with a repeater each buffer step. A load in a channel
 # carries the channel's mouth as its position and its own place as the
 # end of its path, so that the wire runs along the channel.
-proc connect_load {net x y item} {
+proc connect_load {net x y item {stages 0}} {
     global clock_buffer_step tree_buffer dbu
     lassign $item load_x load_y iterm path
     set points [list [list $x $y] [list $x $load_y] [list $load_x $load_y] {*}$path]
@@ -109,7 +109,7 @@ proc connect_load {net x y item} {
         lappend legs [list $from $to $leg]
         set length [expr {$length + $leg}]
     }
-    set count [expr {int(ceil($length / $dbu / $clock_buffer_step)) - 1}]
+    set count [expr {max(int(ceil($length / $dbu / $clock_buffer_step)) - 1, $stages)}]
     for {set index 1} {$index <= $count} {incr index} {
         set along [expr {$length * $index / ($count + 1)}]
         foreach leg $legs {
@@ -222,6 +222,21 @@ proc pin_item {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm {}
 }
 
+# Repeaters that a load needs on its path from a driver at x y. With
+# equal_repeaters, every load of a clock buffer gets as many as its
+# farthest one, spread over its own shorter path, so that all branches
+# of a level pass the same number of stages.
+proc repeaters_needed {x y item} {
+    lassign $item load_x load_y iterm path
+    set length [expr {abs($load_y - $y) + abs($load_x - $x)}]
+    set from [list $load_x $load_y]
+    foreach to $path {
+        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        set from $to
+    }
+    expr {int(ceil($length / $::dbu / $::clock_buffer_step)) - 1}
+}
+
 # One buffer for each group at the centre of its loads. The buffers'
 # inputs are the items of the next level.
 proc drive_groups {groups master kind} {
@@ -233,7 +248,11 @@ proc drive_groups {groups master kind} {
         set inst [new_clock_cell $master $name $x $y]
         set net [new_clock_net ${name}_net]
         [$inst findITerm X] connect $net
-        foreach item $group { connect_load $net $x $y $item }
+        set stages 0
+        if {$::equal_repeaters && $::tree_net_type eq "CLOCK"} {
+            set stages [tcl::mathfunc::max 0 {*}[lmap item $group {repeaters_needed $x $y $item}]]
+        }
+        foreach item $group { connect_load $net $x $y $item $stages }
         lappend items [pin_item [$inst findITerm A]]
     }
     return $items
@@ -310,7 +329,7 @@ proc register_loads {net} {
 # buffer beside the gate, which then drives a short light net. Returns
 # the number of buffer levels.
 proc build_gated {gate} {
-    set net [[$gate findITerm GCLK] getNet]
+    set net [[output_of $gate] getNet]
     lassign [register_loads $net] registers gates
     if {[llength $gates]} { error "clock gate [$gate getName] drives another clock gate" }
     set items [build_leaves $registers]
@@ -329,6 +348,44 @@ proc build_gated {gate} {
     return [expr {$depth + 1}]
 }
 
+# Balanced top
+# With balanced_top, the subtree tops are joined in pairs instead of by
+# levels, those in a channel from its mouth. A set is halved along the
+# longer side of its box and each half joined on its own, and the buffer
+# of a pair sits midway between the two, so that both branches run the
+# same length of wire through the same number of repeaters.
+proc merge_pair {items depth} {
+    global merge_depth
+    if {[llength $items] == 1} {
+        set merge_depth [expr {max($merge_depth, $depth)}]
+        return [lindex $items 0]
+    }
+    lassign [cluster $items [llength $items] 2] first second
+    set first  [merge_pair $first [expr {$depth + 1}]]
+    set second [merge_pair $second [expr {$depth + 1}]]
+    set x [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
+    set y [expr {([lindex $first 1] + [lindex $second 1]) / 2}]
+    set name [new_name ${::tree_prefix}_merge]
+    set inst [new_clock_cell $::tree_buffer $name $x $y]
+    lassign [$inst getLocation] x y
+    set net [new_clock_net ${name}_net]
+    [$inst findITerm X] connect $net
+    set stages [expr {max(0, [repeaters_needed $x $y $first], [repeaters_needed $x $y $second])}]
+    connect_load $net $x $y $first $stages
+    connect_load $net $x $y $second $stages
+    pin_item [$inst findITerm A]
+}
+
+proc merge_top {items} {
+    set ::merge_depth 0
+    set open {}
+    foreach item $items {
+        lassign $item x y iterm path
+        lappend open [expr {[llength $path] || ![llength [channel_of $x $y]] ? $item : [to_mouth $item]}]
+    }
+    merge_pair $open 0
+}
+
 # The registers on the clock port get leaves and levels of at most
 # leaf_size loads. A clock gate joins the level whose depth matches its
 # own subtree plus the gate itself, counted as gate_levels buffer
@@ -340,16 +397,45 @@ proc build_tree {clock} {
     set port_net [$port getNet]
     lassign [register_loads $port_net] registers gates
 
-    set joining {}
-    foreach gate $gates {
-        set level [expr {[build_gated $gate] + $::gate_levels}]
-        dict lappend joining $level [pin_item [$gate findITerm CLK]]
+    # Ungated groups
+    # Ungated registers spread over the whole die, so levels built from
+    # their leaves alone run long wires and arrive well after the compact
+    # gated subtrees. With a group span, they are grouped as clock gate
+    # clones are, and each group hangs from a buffer in place of a gate.
+    set groups {}
+    if {$::free_group_span > 0} {
+        set span [expr {round($::free_group_span * $::dbu)}]
+        foreach group [split_sinks [lmap iterm $registers {pin_item $iterm}] $span] {
+            lassign [item_box $group] x0 y0 x1 y1
+            set name [new_name ${clock}_group]
+            set inst [new_clock_cell $::free_group_cell $name [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+            set net [new_clock_net ${name}_net]
+            [$inst findITerm X] connect $net
+            foreach item $group {
+                [lindex $item 2] disconnect
+                [lindex $item 2] connect $net
+            }
+            lappend groups $inst
+        }
     }
-    foreach iterm $registers { $iterm disconnect }
-    foreach gate $gates { [$gate findITerm CLK] disconnect }
 
-    set items [build_leaves $registers]
+    set joining {}
+    foreach gate [concat $gates $groups] {
+        set level [expr {[build_gated $gate] + $::gate_levels}]
+        dict lappend joining $level [pin_item [input_of $gate]]
+    }
+    set free [expr {[llength $groups] ? {} : $registers}]
+    foreach iterm $free { $iterm disconnect }
+    foreach gate $gates { [input_of $gate] disconnect }
+
+    set items [build_leaves $free]
     set depth 1
+    if {$::balanced_top} {
+        dict for {level tops} $joining { lappend items {*}$tops }
+        set joining {}
+        set items [list [merge_top $items]]
+        set depth $::merge_depth
+    }
     while {1} {
         foreach level [dict keys $joining] {
             if {$level <= $depth} {
@@ -370,7 +456,8 @@ proc build_tree {clock} {
     set net [new_clock_net ${clock}_root_net]
     [$root findITerm X] connect $net
     connect_load $net $x $y [lindex $items 0]
-    puts [format "%s tree: %d registers, %d clock gates, %d levels" $clock [llength $registers] [llength $gates] $depth]
+    set grouped [expr {[llength $groups] ? [format ", %d ungated groups" [llength $groups]] : ""}]
+    puts [format "%s tree: %d registers, %d clock gates%s, %d levels" $clock [llength $registers] [llength $gates] $grouped $depth]
     return $root
 }
 
@@ -540,10 +627,121 @@ proc balance_tree {root} {
     return $padded
 }
 
-foreach round {1 2} {
+# Balancing by size
+# With balance_sizes, every register of a clock is brought to one target,
+# the settled arrival of its root in the first round, which stays fixed
+# so that a branch that ends up a little late never raises it. An early
+# branch first steps its first buffer down through the sizes, past a
+# single-load chain such as a clock gate and its driver. Each step is
+# timed at one register of the branch and kept unless it overshoots the
+# target by more than the tolerance. What the sizes leave is padded in
+# front of a branch that is no leaf, one timed delay cell at a time, so
+# that no delay cell sits next to the registers.
+proc late_arrival {iterm} {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    get_property $pin arrival_max_rise
+}
+
+# A resized or inserted cell drops the estimates of its nets, which are
+# made again before the next arrival is read.
+proc estimate_around {inst} {
+    foreach iterm [list [input_of $inst] [output_of $inst]] {
+        set net [sta::find_net [[$iterm getNet] getName]]
+        if {$net eq "NULL" || $net eq ""} {
+            sta::delays_invalid
+        } else {
+            est::estimate_parasitic_net $net
+        }
+    }
+}
+
+# Delay that an early branch gained
+proc size_branch {child early} {
+    global balance_sizes
+    set cell $child
+    while {1} {
+        set size [lsearch -exact $balance_sizes [[$cell getMaster] getName]]
+        set children [clock_children $cell]
+        if {$size >= 0 || [llength $children] != 1} break
+        set cell [lindex $children 0]
+    }
+    set register $cell
+    while {[$register findITerm SCD] eq "NULL"} { set register [lindex [clock_children $register] 0] }
+    set sample [$register findITerm CLK]
+    set start [late_arrival $sample]
+    set gained 0.0
+    while {$size >= 0 && $size < [llength $balance_sizes] - 1 && $early - $gained > $::pad_tolerance} {
+        set master [$cell getMaster]
+        $cell swapMaster [[ord::get_db] findMaster [lindex $balance_sizes [incr size]]]
+        estimate_around $cell
+        set change [expr {[late_arrival $sample] - $start}]
+        if {$change - $early > $::pad_tolerance} {
+            $cell swapMaster $master
+            estimate_around $cell
+            break
+        }
+        set gained $change
+        incr ::resized
+    }
+    if {$early - $gained <= $::pad_tolerance} { return $gained }
+    foreach load $children {
+        if {[$load findITerm SCD] ne "NULL"} { return $gained }
+    }
+    set input [input_of $child]
+    foreach {master step} $::pad_cells {
+        while {$early - $gained > $::pad_tolerance} {
+            pad_loads [list $input] $step
+            set pad [[[$input getNet] getFirstOutput] getInst]
+            estimate_around $pad
+            set change [expr {[late_arrival $sample] - $start}]
+            if {$change - $early > $::pad_tolerance} {
+                set net [$input getNet]
+                $input disconnect
+                $input connect [[$pad findITerm A] getNet]
+                odb::dbInst_destroy $pad
+                odb::dbNet_destroy $net
+                estimate_around $child
+                break
+            }
+            set gained $change
+            incr ::padded
+        }
+    }
+    return $gained
+}
+
+proc size_tree {root} {
+    set ::settled {}
+    set arrivals [register_arrivals]
+    settled_arrival $root $arrivals
+    if {![dict exists $::tree_target $root]} { dict set ::tree_target $root [dict get $::settled $root] }
+    set target [dict get $::tree_target $root]
+    set nodes [list [list $root 0.0]]
+    while {[llength $nodes]} {
+        set next {}
+        foreach pair $nodes {
+            lassign $pair node above
+            foreach child [clock_children $node] {
+                if {[dict exists $arrivals $child]} continue
+                set early [expr {$target - [dict get $::settled $child] - $above}]
+                set gained 0.0
+                if {$early > $::pad_tolerance} { set gained [size_branch $child $early] }
+                lappend next [list $child [expr {$above + $gained}]]
+            }
+        }
+        set nodes $next
+    }
+}
+
+set tree_target {}
+for {set round 1} {$round <= $balance_rounds} {incr round} {
     set padded 0
-    foreach {clock root} $roots { incr padded [balance_tree $root] }
-    puts "balancing round $round: $padded delay cells"
+    set resized 0
+    foreach {clock root} $roots {
+        if {[llength $balance_sizes]} { size_tree $root } else { incr padded [balance_tree $root] }
+    }
+    set sized [expr {[llength $balance_sizes] ? ", $resized buffers resized" : ""}]
+    puts "balancing round $round: $padded delay cells$sized"
     detailed_placement
 }
 
@@ -560,6 +758,10 @@ proc latency_summary {} {
             lappend lines [format "%-5s %-5s registers %5d latency min %.3f mean %.3f max %.3f ns, %d beyond %.2f ns of the mean" \
                                $clock $corner [llength $values] [lindex $values 0] $average [lindex $values end] \
                                $outside $::latency_window]
+            if {$::report_insertion} {
+                lappend lines [format "%-5s %-5s insertion %.3f ns, spread %.3f ns" $clock $corner $average \
+                                   [expr {[lindex $values end] - [lindex $values 0]}]]
+            }
         }
     }
     return $lines
@@ -963,5 +1165,30 @@ foreach inst [$block getInsts] {
     if {[info exists kind]} { dict incr counts "$group $kind [[$inst getMaster] getName]"; unset kind }
 }
 dict for {key count} $counts { puts $handle "clock cells $key $count" }
+
+# Delay cells by the first load past them
+if {$report_insertion} {
+    set places {root 0 branch 0 leaf 0 register 0 SRAM 0}
+    foreach inst [$block getInsts] {
+        if {![string match clock_pad_* [$inst getName]]} continue
+        set load $inst
+        while {[string match clock_pad_* [$load getName]]} { set load [lindex [clock_children $load] 0] }
+        set driver $inst
+        while {[string match clock_pad_* [$driver getName]]} { set driver [[[[input_of $driver] getNet] getFirstOutput] getInst] }
+        if {[[$load getMaster] getName] eq $sram_master} {
+            dict incr places SRAM
+        } elseif {[$load findITerm SCD] ne "NULL"} {
+            dict incr places register
+        } elseif {[string match *_root [$driver getName]]} {
+            dict incr places root
+        } elseif {[llength [lmap child [clock_children $load] { if {[$child findITerm SCD] eq "NULL"} continue; set child }]]} {
+            dict incr places leaf
+        } else {
+            dict incr places branch
+        }
+    }
+    puts $handle "delay cells by place $places"
+    puts "delay cells by place $places"
+}
 close $handle
 write_db $build_dir/4_cts.odb

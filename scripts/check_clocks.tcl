@@ -6,7 +6,9 @@ source flow/settings.tcl
 if {[info exists ::env(CLOCK_SETTINGS)]} { source $::env(CLOCK_SETTINGS) }
 set corner    [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set database  $::env(ROUTED)
+set window    [expr {[info exists ::env(CLOCK_WINDOW)] ? $::env(CLOCK_WINDOW) : ""}]
 if {$corner ni $corner_names} { error "corner '$corner' is none of $corner_names" }
+if {$window ne "" && !([string is double -strict $window] && $window > 0)} { error "CLOCK_WINDOW '$window' is no positive time in ns" }
 
 # ================================================================
 # Loading
@@ -140,15 +142,35 @@ foreach item [lsort -dictionary -index 0 $srams] {
 }
 puts ""
 
+# Register spread
+# With CLOCK_WINDOW, each clock's register spread at the slow corner is
+# judged against that window in ns.
+set spread_faults 0
+if {$window ne ""} {
+    dict for {clock row} $figures {
+        set spread [lindex $row 4]
+        set result ""
+        if {$judged} {
+            set result [expr {$spread > $window ? "FAIL" : "PASS"}]
+            if {$result eq "FAIL"} { incr spread_faults }
+        }
+        puts [format "register spread %-6s %8.3f ns, insertion %.3f ns, window %.3f ns  %s" $clock $spread [lindex $row 5] $window $result]
+    }
+    puts ""
+}
+
 # ================================================================
 # Verdict
 # ================================================================
 set summary [format "%d SRAM clock leads %s ns on the clk register mean %.3f ns" [llength $srams] \
                  [expr {[llength $leads] ? [format "%.3f to %.3f" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]] : "none"}] \
                  $register_mean]
+if {$window ne "" && $judged} {
+    append summary [format ", %d of %d register spreads over %.3f ns" $spread_faults [dict size $figures] $window]
+}
 if {!$judged} {
     puts "PASS clocks at $corner: figures only, $summary"
-} elseif {$faults} {
+} elseif {$faults || $spread_faults} {
     puts [format "FAIL clocks at %s: %d of %s, target %.2f to %.2f ns" $corner $faults $summary $low $high]
     exit 1
 } else {

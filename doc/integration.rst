@@ -16,11 +16,14 @@ base revision is the design at netlist freeze. The final revision carries two
 functional ECOs made on the base's routed database, erasure-gated feedback and
 then output rounding, and is the one that the chip is expected to use. The
 intermediate erasure revision is built and signed off too, but not handed
-over. Outline, pins, pin order, supply pins and macros are the same in every
-revision, so the chip's floorplan takes either without change.
+over. The speed grade g16 of section 9 is the final revision built again for
+a faster clock. Outline, pins, pin order, supply pins and macros are the same
+in every revision and in the grade, so the chip's floorplan takes any of them
+without change.
 
-``make handoff`` builds the views of both revisions into ``build/handoff/base``
-and ``build/handoff/final``. The views are listed below.
+``make handoff`` builds the views of both revisions and of the grade into
+``build/handoff/base``, ``build/handoff/final`` and ``build/handoff/g16``.
+The views are listed below.
 
 ==================  ===============================================  ==================
 View                Contents                                         Built by
@@ -220,3 +223,30 @@ The rules of both changes are in the specification, sections 2.4, 3.3, 3.6,
 3.7 and 4, and in the interface description, sections 2.2, 3.1 and 3.2, each
 marked by revision. The timing models of the revisions differ slightly, so
 the chip must time each revision with that revision's own Liberty and SPEF.
+
+9 Speed Grade g16
+=================
+
+The speed grade g16 is the final revision's function built again from RTL for
+a ``clk`` period of 7.690 ns (130.032 MHz). It replaces the final revision in
+the chip with no change to the floorplan, the pins or the supply straps, and
+its views keep the cell name ``ici_canceller``. ``make handoff`` writes them
+into ``build/handoff/g16``. Its ``func`` constraints are ``period.sdc``,
+which sets the period and the scan budget, read ahead of ``func.sdc``.
+
+The chip sees the differences below. Latency and throughput are the same in
+cycles, so they are 6.3% shorter in time.
+
+==================  ==================================  ===============================
+Item                Final revision                      Speed grade g16
+==================  ==================================  ===============================
+``clk`` period      8.203 ns                            7.690 ns
+scan budget         2.051 ns                            1.923 ns
+latency             16,892 cycles                       16,892 cycles
+output FIFO         32 entries, bursts of 34            32 entries, bursts of 34
+==================  ==================================  ===============================
+
+The timing models, the scan chain lengths, the clock insertion and the power
+of the grade are its own, so the chip must time and test it with its own
+views and patterns.
+

@@ -8,6 +8,18 @@ connect_supplies
 check_supplies
 check_macros
 
+# A Verilog netlist can't hold a net and an instance of one name, which
+# insert_buffer gives where its numbered buffer and net names meet.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    $net rename ${name}_net
+    incr renamed
+}
+puts "$renamed nets renamed after instances of the same name"
+
 write_db      $build_dir/6_final.odb
 write_def     $build_dir/6_final.def
 write_verilog $build_dir/6_final.v

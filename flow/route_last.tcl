@@ -82,6 +82,80 @@ if {[llength $drivers]} {
 } else {
     write_db $build_dir/5_route.odb
 }
+
+# ================================================================
+# Setup repair on the routed wires
+# ================================================================
+# In a speed grade, each endpoint that the extracted wires leave short
+# gets a buffer beside the driver of the most loaded net on its worst
+# path, and only the buffered nets are routed again. The kit has a single
+# size of many gates, so sizing alone left such a path short (R23).
+proc loaded_driver {endpoint} {
+    sta::redirect_string_begin
+    report_checks -path_delay max -to $endpoint -fields {fanout cap slew} -digits 4 -corner slow
+    set text [sta::redirect_string_end]
+    set driver NULL
+    set most 0.0
+    foreach {line cap name} [regexp -all -inline -line \
+            {^\s+\d+\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+\s+[0-9.]+\s+[\^v]\s+(\S+)\s+\(sg13g2_\w+\)$} $text] {
+        if {$cap <= $most} continue
+        regexp {^(.*)/([^/]+)$} $name -> instance pin
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $instance]]
+        if {$inst eq "NULL"} continue
+        set driver [$inst findITerm $pin]
+        set most $cap
+    }
+    return $driver
+}
+
+set setup_buffers 0
+set setup_repair  [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne ""}]
+if {$setup_repair && [sta::worst_slack_cmd max] < 0} {
+    # A report frees the paths that find_timing_paths returned, so the
+    # endpoints are taken first.
+    set endpoints [lmap path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+        get_property $path endpoint
+    }]
+    set drivers {}
+    foreach endpoint $endpoints {
+        set driver [loaded_driver $endpoint]
+        if {$driver ne "NULL"} { dict set drivers $driver 1 }
+    }
+    remove_fillers
+    set status {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set status $inst PLACED
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    global_route -start_incremental
+    set touched {}
+    foreach driver [dict keys $drivers] {
+        set net [$driver getNet]
+        set loads [lmap load [$net getITerms] { if {[$load isOutputSignal]} continue; set load }]
+        buffer_loads $net $loads {*}[pin_point $driver] $prefix
+        puts "setup buffer $prefix$pin_buffers beside [[$driver getInst] getName]/[[$driver getMTerm] getName] for [llength $loads] loads"
+        incr setup_buffers
+        dict set touched $net 1
+        dict set touched [$block findNet $prefix${pin_buffers}_net] 1
+    }
+    detailed_placement
+    dict for {inst placement} $status { $inst setPlacementStatus $placement }
+    foreach net [dict keys $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -congestion_report_file $reports/congestion_setup.rpt
+    check_guides
+    route_details
+    filler_placement $fillers
+    connect_supplies
+    check_placement -verbose
+    write_db $build_dir/5_route.odb
+    read_extraction $build_dir/5_route.odb
+    puts "$setup_buffers setup buffers added on the routed wires"
+}
 puts "$pin_buffers buffers added after routing"
 
 # ================================================================
@@ -117,7 +191,8 @@ foreach inst [$block getInsts] {
 }
 set handle [open $reports/5_route.txt a]
 foreach line [list "buffers added after routing $pin_buffers, drivers still over a limit [llength $left]" \
-                   "hold cells $hold_cells, of which $sram_hold_cells reach an SRAM pin"] {
+                   "hold cells $hold_cells, of which $sram_hold_cells reach an SRAM pin" \
+                   "setup buffers added on the routed wires $setup_buffers"] {
     puts $line
     puts $handle $line
 }

@@ -323,7 +323,7 @@ rev_design_g16       := $(G16_DESIGN)
 rev_reserves_base    :=
 rev_reserves_erasure := LOOP_RESERVE=0
 rev_reserves_rounding:= LOOP_RESERVE=0 ROUNDING_RESERVE=0
-rev_reserves_g16     := GRADE=g16 LOOP_RESERVE=0 ROUNDING_RESERVE=0 CLOCK_WINDOW=0.2
+rev_reserves_g16     := GRADE=g16 LOOP_RESERVE=0 ROUNDING_RESERVE=0 CLOCK_WINDOW=0.2 RESERVE_SETTINGS=grade/g16/reserves.tcl
 rev_inputs_base      := $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/views/$(DESIGN).lef
 rev_inputs_erasure   := $(ECO_DIR)/erasure/6_final.gds $(ECO_DIR)/erasure/views/$(DESIGN).lef
 rev_inputs_rounding  := $(ECO_DIR)/rounding/6_final.gds $(ECO_DIR)/rounding/views/$(DESIGN).lef

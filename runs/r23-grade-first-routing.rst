@@ -83,3 +83,40 @@ Every other group passed: lock, design, size, bench (16 items), placement,
 antenna, grid, coverage, electrical, corners, macros, exceptions,
 constrained, clocks (16 items), sdc, routing, mutants and LVS. Hold passed
 at every corner in both modes. DRC is reported in section 4.
+
+4 Second sign-off run (R24)
+===========================
+
+Commit 9df0236 reran only the last two stages of the build, since only
+their scripts changed. The last stage buffered one net, the NAND2 output of
+the SRAM capture path, and routed it again, and the final stage renamed 548
+nets. The routed figures and the sign-off run with ``--release`` on a copy of
+that build are listed below.
+
+==========================  ==========================================
+Item                        R24
+==========================  ==========================================
+setup WNS, slow, ``func``   +0.015 ns
+hold WNS                    +0.065 ns (fast corner)
+utilization                 46.49% (``make check-utilization``)
+scan                        8 chains, 5,958 flops (``make check-scan``)
+loop cycles A and B         +0.422 / +2.614 ns (``make check-reserves``)
+formatter FIFO write        +2.415 ns
+views                       same cell, size, 217 pins and shapes as the
+                            final revision of R21 (``make check-views``)
+SRAM clock lead             0.944 to 1.108 ns
+``clk`` spread as routed    0.497 ns slow, 0.217 ns fast, against 0.2 ns
+pin monitors                12 runs passed, loop monitor included
+==========================  ==========================================
+
+The tree stage's spread of 0.158 ns at slow rose to 0.497 ns once the
+clock nets were routed and extracted, so the own clock check fails for the
+grade. The release's tree went from 0.31 to 0.42 ns in the same step. The
+cause on the routed clock nets was not traced in this run.
+
+In the sign-off run every group reported up to the end of this record
+passed: lock, design, size, structure, bench, placement, electrical,
+parasitics, antenna, slack (42 of 42), corners, coverage, crossings, grid,
+equiv, macros, exceptions, constrained, clocks, sdc, routing, gate-level
+runs (24 of 24) and power. The groups still running when the record was
+written are named in the README with their state.

@@ -10,13 +10,15 @@ set reserves [dict create \
     loop_cycle_a [expr {[info exists ::env(LOOP_RESERVE)]     ? $::env(LOOP_RESERVE)     : 0.5}] \
     loop_cycle_b [expr {[info exists ::env(LOOP_RESERVE)]     ? $::env(LOOP_RESERVE)     : 0.5}] \
     fifo_write   [expr {[info exists ::env(ROUNDING_RESERVE)] ? $::env(ROUNDING_RESERVE) : 2.0}]]
-if {[info exists ::env(RESERVE_SETTINGS)]} { source $::env(RESERVE_SETTINGS) }
 
 # Register groups
 set endpoints [dict create \
     loop_cycle_a {*result_u*} \
     loop_cycle_b {u_slicer.decision_re* u_slicer.decision_im* u_slicer.copy_level*} \
     fifo_write   {u_output_formatter.entries* u_output_formatter.symbol_re*}]
+
+# A case or a speed grade may change reserves and register groups.
+if {[info exists ::env(RESERVE_SETTINGS)]} { source $::env(RESERVE_SETTINGS) }
 
 # ================================================================
 # Loading

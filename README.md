@@ -18,8 +18,17 @@ and in 3 h 36 min. All three configurations gave SIGNOFF PASS, and every own
 check and bad input passed but one listed miss, the base revision's decision-
 loop reserve (`runs/r21-release-make-signoff.rst`). Release 1.0.1 keeps the
 layout of release 1.0. Its testbench starts every run from random values, and
-sign-off now times with the kit's cell library. Later commits change only the
-run records and this README.
+sign-off now times with the kit's cell library.
+
+**Speed grade g16 is open; release 1.1 is not declared.** The grade is the
+final revision built again from RTL for a `clk` period of 7.690 ns (130.032
+MHz) in the same outline and pins (`grade/g16`, section 9 of the
+specification). Commits after 72108fc add the grade and change release
+1.0.1's build inputs only in form: the functional SDC takes its period from a
+variable whose default is 8.203 ns, the modes moved to a file of their own,
+and each new flow step is off unless a grade's settings turn it on. Release
+1.0.1's layouts were not rebuilt from these commits, so they are not yet
+shown equal to R21's.
 
 ![final revision, routed: cells in blue, SRAMs in gold](runs/layout.png)
 
@@ -82,6 +91,33 @@ and on the base and final revisions in R17), and a record run, so
 `runs/signoff.csv` still holds release 1.0's figures, which the record check
 found within 2% of R21's.
 
+## Speed grade g16: status
+
+Figures from run R24 (`runs/r23-grade-first-routing.rst`, section 4): the
+build of commit 9df0236 (`make g16`, whose last two stages reran on R23's
+routed database) and a `signoff run --release` of it. The run had not
+finished when this README was written; the groups it had judged all passed.
+The own checks ran on the same build.
+
+| Target | Specification | Speed grade g16 | Source |
+|---|---|---|---|
+| core clock | 7.690 ns | constrained | `grade/g16/period.sdc`, `constraints/func.sdc` |
+| setup slack | at least 0 | +0.015 ns | `slack` |
+| hold slack | at least 0 | +0.065 ns | `slack` |
+| latency, cycles a carrier | as the final revision | 16,892 cycles, 2.0 | bench run `workload` |
+| decision loop | two cycles, both closed | two cycles, A +0.422 ns, B +2.614 ns | `make check-pins` (loop monitor), `make check-reserves` |
+| FIFO | 32 + ceil(n / 2) for n added cycles | 32, no cycle added | specification, section 9.1 |
+| utilization | 46% +/- 0.5 as routed | 46.49% | `make check-utilization` |
+| views | same cell, size, pins and shapes as the final revision | same, 217 pins | `make check-views` |
+| cells at synthesis | (counted) | 37,221, 5,958 flops, 68 clock gates | `synth_counts` |
+| scan chains | 8 | 8, 5,958 flops | `make check-scan` |
+| clock insertion at slow / fast | (reported) | 2.842 / 1.181 ns as routed | `make check-clocks` |
+| register spread at slow | under 0.2 ns | 0.497 ns, missed (0.158 ns at the tree stage) | `make check-clocks` |
+| SRAM clock lead | about 1.0 ns | 0.944 to 1.108 ns | `make check-clocks` |
+| hold cells | (reported) | 339, 19 at SRAM pins | stage report of `5_route` |
+| bench, coverage, gate-level runs, equivalence | pass | passed | `bench`, `coverage`, `gatesim`, `equiv` |
+| DRC, LVS, IR drop, mutants | pass | running in R24; LVS clean and mutants passed in R23 | `drc`, `lvs`, `ir`, `mutants` |
+
 ## Closed and open
 
 Closed: specification and interface description of all three revisions,
@@ -112,7 +148,15 @@ Open:
 * mutants that no port shows survive each draw, as `doc/verification.rst`,
   sections 6.2 and 6.4, explains for each;
 * the clock tree spreads 0.42 ns at slow after routing, against the flow's
-  own window of 0.45 ns.
+  own window of 0.45 ns;
+* the speed grade g16: the routed clock spread (0.497 ns at slow against
+  0.2 ns); the end of R24's sign-off run (DRC, IR drop, mutants, record);
+  the kit's extra DRC rules, judged in R23's run without `--release`, which
+  had not ended; coverage and the mutant draws with seeds 2 and 3; release
+  1.0.1's layouts rebuilt from these commits and shown equal to R21's; and
+  release 1.1 from one clean `make signoff` of all four configurations with
+  `make signoff-record`. No grade row is in `runs/signoff.csv` yet, so the
+  record check of a release run has nothing to hold the grade to.
 
 ## Layout of the repository
 
@@ -125,6 +169,7 @@ Open:
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the pin order |
 | `signoff/` | sign-off configuration and pending items |
+| `grade/` | speed grade g16: its RTL and design-description patches, period and flow settings |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, review, verification, integration |
 | `runs/` | run table, run records, layout picture |
@@ -142,10 +187,12 @@ the `signoff` command, which is the project's sign-off.
 | `make final` | synthesis to GDS, with the final database, DEF and netlist |
 | `make views` | abstract (LEF), and a Liberty model and SPEF at the slow, typical and fast corners |
 | `make eco` | both ECOs on the routed base, each to its own GDS under `build/eco/` |
-| `make handoff` | views of the base and final revisions under `build/handoff/` |
-| `make signoff` | the base, both ECOs and the views of every revision, each revision's sign-off run at the release bars as soon as its views are built, each followed by its own checks; the base also with their bad inputs, the erasure revision with the leaf check's |
+| `make handoff` | views of the base and final revisions and of the speed grade under `build/handoff/` |
+| `make signoff` | the base, both ECOs, the speed grade g16 and the views of every revision, each revision's sign-off run at the release bars as soon as its views are built, each followed by its own checks; the base also with their bad inputs, the erasure revision with the leaf check's |
 | `make signoff-record` | each configuration's run with `--record`, to write its figures to `runs/signoff.csv` after a change that moves them |
-| `make checks-revision-X` | the own checks of revision X (base, erasure, rounding) on a build whose sign-off runs have written their parasitics |
+| `make checks-revision-X` | the own checks of revision X (base, erasure, rounding, g16) on a build whose sign-off runs have written their parasitics |
+| `make g16` | the speed grade g16 from its patched sources to GDS in `build/g16`; `g16-place`, `g16-cts`, `g16-route` and `g16-views` stop at those stages |
+| `make check-views` | the grade's LEF and Liberty against the final revision's: cell, size, pins, directions, layers and shapes |
 | `make ci` | the test command below |
 
 ## Test command
@@ -154,7 +201,9 @@ the `signoff` command, which is the project's sign-off.
 
 It runs `signoff run signoff/ici_canceller.toml --only
 lock,design,bench,coverage,mutants`, the model's self-checks, the four-state
-check of the control outputs and its bad input, the flow through detailed
+check of the control outputs and its bad input, the pin monitors with the
+bench and two bad inputs (a decision memory enabled without access, and a
+decision loop of three cycles), the flow through detailed
 placement (which stops on an unconstrained endpoint, an unmatched constraint,
 an illegal macro or an unconnected supply), `signoff run --early` on the placed
 database, and the floorplan check with its bad input. It takes about

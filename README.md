@@ -99,6 +99,8 @@ routed database) and a `signoff run --release` of it. The run had not
 finished when this README was written; the groups it had judged all passed.
 The own checks ran on the same build.
 
+![speed grade g16, routed in R24: cells in blue, SRAMs in gold](runs/r24-grade-g16.png)
+
 | Target | Specification | Speed grade g16 | Source |
 |---|---|---|---|
 | core clock | 7.690 ns | constrained | `grade/g16/period.sdc`, `constraints/func.sdc` |

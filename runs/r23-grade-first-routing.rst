@@ -114,9 +114,27 @@ clock nets were routed and extracted, so the own clock check fails for the
 grade. The release's tree went from 0.31 to 0.42 ns in the same step. The
 cause on the routed clock nets was not traced in this run.
 
-In the sign-off run every group reported up to the end of this record
-passed: lock, design, size, structure, bench, placement, electrical,
-parasitics, antenna, slack (42 of 42), corners, coverage, crossings, grid,
-equiv, macros, exceptions, constrained, clocks, sdc, routing, gate-level
-runs (24 of 24) and power. The groups still running when the record was
-written are named in the README with their state.
+The sign-off run ended as below. Every group passed but the record
+check, which has no row of the grade in ``runs/signoff.csv`` to hold its
+figures to. DRC left out the kit's extra rules, as the release bars do on a
+block of over 10,000 cells.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ici_canceller_g16 (not signed off): 29 passed; failed: record;
+   not applicable: frozen, rebuilt, levels, faults
+   record: runs/signoff.csv has no row for ici_canceller_g16: run once with
+   --record, and commit it
+
+==========================  ==========================================
+Figure                      R24
+==========================  ==========================================
+power                       69.77 mW, 27.51 mW in the clock tree
+static IR drop              0.72% (8.6 mV)
+port skew                   0.272 ns
+DRC                         0 violations
+mutants                     100% of all, 90% of control
+==========================  ==========================================
+
+The run without ``--release`` on R23's copy, which judges the kit's extra
+DRC rules, had not ended when this record was written.

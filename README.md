@@ -95,9 +95,11 @@ found within 2% of R21's.
 
 Figures from run R24 (`runs/r23-grade-first-routing.rst`, section 4): the
 build of commit 9df0236 (`make g16`, whose last two stages reran on R23's
-routed database) and a `signoff run --release` of it. The run had not
-finished when this README was written; the groups it had judged all passed.
-The own checks ran on the same build.
+routed database) and a `signoff run --release` of it, which ended
+`SIGNOFF FAIL ici_canceller_g16 (not signed off): 29 passed; failed: record`.
+Every check passed but the record check, which found no row for the grade in
+`runs/signoff.csv`, since no `--record` run of the grade has been made. The
+own checks ran on the same build.
 
 ![speed grade g16, routed in R24: cells in blue, SRAMs in gold](runs/r24-grade-g16.png)
 
@@ -118,7 +120,12 @@ The own checks ran on the same build.
 | SRAM clock lead | about 1.0 ns | 0.944 to 1.108 ns | `make check-clocks` |
 | hold cells | (reported) | 339, 19 at SRAM pins | stage report of `5_route` |
 | bench, coverage, gate-level runs, equivalence | pass | passed | `bench`, `coverage`, `gatesim`, `equiv` |
-| DRC, LVS, IR drop, mutants | pass | running in R24; LVS clean and mutants passed in R23 | `drc`, `lvs`, `ir`, `mutants` |
+| DRC and LVS | no violation | 0, clean (the kit's extra rules left out at the release bars) | `drc`, `lvs` |
+| static IR drop | 3% per rail | 0.72% (8.6 mV) | `ir` |
+| power | about 63 mW planned | 69.77 mW, 27.5 mW of it in the clock tree | `power` |
+| port skew | within 0.5 ns of the register mean | 0.272 ns | `clocks` |
+| mutants, default draw | 85% of 30, 70% of 20 | 100% / 90% | `mutants` |
+| record | within 2% of `runs/signoff.csv` | failed: no row for the grade | `record` |
 
 ## Closed and open
 
@@ -152,9 +159,9 @@ Open:
 * the clock tree spreads 0.42 ns at slow after routing, against the flow's
   own window of 0.45 ns;
 * the speed grade g16: the routed clock spread (0.497 ns at slow against
-  0.2 ns); the end of R24's sign-off run (DRC, IR drop, mutants, record);
-  the kit's extra DRC rules, judged in R23's run without `--release`, which
-  had not ended; coverage and the mutant draws with seeds 2 and 3; release
+  0.2 ns); a `--record` run of the grade, without which a release run fails
+  its record check (R24: 29 passed, record failed); the kit's extra DRC
+  rules, judged in R23's run without `--release`, which had not ended; coverage and the mutant draws with seeds 2 and 3; release
   1.0.1's layouts rebuilt from these commits and shown equal to R21's; and
   release 1.1 from one clean `make signoff` of all four configurations with
   `make signoff-record`. No grade row is in `runs/signoff.csv` yet, so the

@@ -49,7 +49,7 @@ R21    72108fc    erasure, release PASS       +0.020       0.0           +0.057 
 R21    72108fc    final, release PASS         +0.020       0.0           +0.057      0           0          868,914      r21-release-make-signoff
 R22    -          g16 trial, placement        +0.014       0.0           +0.091      -           -          774,350      r22-grade-trial
 R23    d880251    g16 GDS, sign-off FAIL      -0.073       -0.073        +0.065      0           -          899,850      r23-grade-first-routing
-R24    9df0236    g16 GDS, release FAIL:rec   +0.015       0.0           +0.065      0           -          899,873      r23-grade-first-routing
+R24    9df0236    g16 release, record miss    +0.015       0.0           +0.065      0           0          899,873      r23-grade-first-routing
 =====  =========  ==========================  ===========  ============  ==========  ==========  =========  ===========  ==============
 
 From R07 on, the timing figures are sign-off's, on extracted parasitics with

@@ -136,6 +136,9 @@ module bin_writer (
   // Buffer state
   // ----------------------------------------------------------------
 
-  assign buffer_filling = partial ? {target, ~target} : 2'b00;
+  // The last bin's buffer stays filling until the sequencer marks it busy
+  // one edge later, so that its state never reads free in between.
+  assign buffer_filling = (partial ? {target, ~target} : 2'b00)
+                        | (symbol_written ? {written_buffer, ~written_buffer} : 2'b00);
 
 endmodule

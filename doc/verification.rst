@@ -163,7 +163,14 @@ Run                              Drives and checks                              
                                  both events. One symbol through passes 1 to 3,
                                  with STATUS read in each pass, with the next
                                  symbol filling the other buffer, and with pass 3
-                                 held by back-pressure.
+                                 held by back-pressure. STATUS read in bursts of
+                                 three around the acceptance of a held last bin,
+                                 with the sequencer idle (quarter-cycle steps) and
+                                 behind a third pass (half-cycle steps), so that
+                                 the accesses cover every cycle from eight before
+                                 to two after it. The last bin's buffer must read
+                                 filling and then processing, never free, and a
+                                 buffer processing must read busy.
 ``+test=config_change``          Three symbols with different configurations,       none
                                  each written after the previous symbol's last
                                  bin while that symbol is in flight.
@@ -207,7 +214,7 @@ Run                              Drives and checks                              
                                  symbol's last soft symbol.
 ===============================  =================================================  ===============
 
-Together the runs simulate about 645,000 ``clk`` cycles. Review faults 2, 4,
+Together the runs simulate about 1,435,000 ``clk`` cycles. Review faults 2, 4,
 5, 7 and 10 concern the floorplan, timing and the changes planned after
 sign-off, and are covered by sign-off and the change flow rather than by the
 bench.

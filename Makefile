@@ -339,12 +339,24 @@ rev_leaves_g16       := VIEWS_REFERENCE=$(FINAL_DIR)/views VIEWS_CANDIDATE=$(G16
 rev_leaves_rounding  := ECO_SUMMARY=$(ECO_DIR)/rounding/summary.txt START_ROUTED=$(ECO_DIR)/erasure/6_final.odb \
                         START_PARASITICS=$(rev_out_erasure)/parasitics
 
+SIGNED_REVISIONS ?= $(REVISIONS)
+SIGNOFF_GOALS    ?=
+
 signoff:
-	@rm -f $(foreach r,$(REVISIONS),build/signoff-summary-$(r).txt)
-	@$(MAKE) --no-print-directory -k -j 3 $(addprefix signoff-revision-,$(REVISIONS)); status=$$?; \
-	echo "== sign-off summary"; cat $(foreach r,$(REVISIONS),build/signoff-summary-$(r).txt) 2>/dev/null; \
-	for r in $(REVISIONS); do [ -f build/signoff-summary-$$r.txt ] || { echo "$$r: no summary"; status=1; }; done; \
+	@rm -f $(foreach r,$(SIGNED_REVISIONS),build/signoff-summary-$(r).txt)
+	@$(MAKE) --no-print-directory -k -j 3 $(addprefix signoff-revision-,$(SIGNED_REVISIONS)) $(SIGNOFF_GOALS); status=$$?; \
+	echo "== sign-off summary"; cat $(foreach r,$(SIGNED_REVISIONS),build/signoff-summary-$(r).txt) 2>/dev/null; \
+	for r in $(SIGNED_REVISIONS); do [ -f build/signoff-summary-$$r.txt ] || { echo "$$r: no summary"; status=1; }; done; \
 	exit $$status
+
+# The same work in two parts, for a grade whose record row comes from a
+# build of its own: the release revisions with the grade's layout and
+# views, then the grade's sign-off in the same build folder.
+.PHONY: signoff-release signoff-grade
+signoff-release:
+	@$(MAKE) --no-print-directory signoff SIGNED_REVISIONS="base erasure rounding" SIGNOFF_GOALS=g16-views
+signoff-grade:
+	@$(MAKE) --no-print-directory signoff SIGNED_REVISIONS=g16
 
 # One revision: its sign-off run, then its own checks with its folders.
 # A failed own check whose step and revision key a row of signoff/pending

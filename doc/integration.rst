@@ -88,6 +88,32 @@ The west edge starts 30.24 um from the south-west corner with the scan
 ports, then ``irq``, the AHB read data and responses, ``hclk``, ``ahb_hresetn``
 and the address-phase inputs, and ends with the write data.
 
+2.3 Antenna Data
+----------------
+
+The abstract carries no antenna gate or diffusion area on any pin, so the
+chip's antenna check and repair cannot see the gates behind the block's inputs.
+The chip must add the areas below to its own check of the wires that it lays to
+the pins. They are the Metal1 areas of the kit's cells that connect to each pin.
+Every input that a cell reads enters a port buffer, apart from the clocks, and
+every output is driven by a port buffer. The flow inserts each port buffer as an
+sg13g2_buf_4, and placement and timing repair can resize it, so the netlist of
+each revision names the cell at each pin. Of the kit's buffers, sg13g2_buf_1 has
+the smallest gate area at A (0.1807 um2) and sg13g2_buf_2 the smallest diffusion
+area at X (0.7068 um2). The pins are grouped in the table below.
+
+==========================  =========================================  ===========  ==============
+Pins                        Cell pins on the net                       Gate area    Diffusion area
+==========================  =========================================  ===========  ==============
+other inputs                A of one sg13g2_buf_4                      0.3146 um2   none
+``clk``                     A of two sg13g2_buf_16, the roots of the   2.9016 um2   none
+                            register tree and of the SRAM branch
+``hclk``                    A of one sg13g2_buf_16, the tree root      1.4508 um2   none
+``ahb_htrans[0]``,          none, since no cell reads them             none         none
+``ahb_hwdata[31:26]``
+every output                X of one sg13g2_buf_4                      none         1.4136 um2
+==========================  =========================================  ===========  ==============
+
 3 Power
 =======
 
@@ -242,8 +268,8 @@ Item                Final revision                      Speed grade g16
 ==================  ==================================  ===============================
 ``clk`` period      8.203 ns                            7.690 ns
 scan budget         2.051 ns                            1.923 ns
-latency             16,892 cycles                       16,892 cycles
-output FIFO         32 entries, bursts of 34            32 entries, bursts of 34
+latency             16,892 to 16,893 cycles             16,892 to 16,893 cycles
+output FIFO         32 entries, bursts of up to 35      32 entries, bursts of up to 35
 ==================  ==================================  ===============================
 
 The timing models, the scan chain lengths, the clock insertion and the power

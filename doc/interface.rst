@@ -108,7 +108,7 @@ Offset     Register      Access  Reset       Contents
                                              25:16 erasure threshold (erasure revision),
                                              reserved and read as zero in the base
 0x08       STATUS        R       0x0         1:0 buffer A state, 3:2 buffer B state,
-                                             5:4 current pass (0 idle), 8 busy
+                                             5:4 current pass (0 no pass), 8 busy
 0x0C       IRQ_STATUS    R/W1C   0x0         0 symbol done, 1 input restarted
 0x10       IRQ_ENABLE    R/W     0x0         0 symbol done, 1 input restarted
 0x14       LAYER_MOD     R/W     0x0         1:0 layer A, 3:2 layer B, 5:4 layer C
@@ -117,18 +117,34 @@ Offset     Register      Access  Reset       Contents
 0x20+4i    KERNEL_i      R/W     0x0         9:0 real part, 25:16 imaginary part, i = 0..2Q-1
 =========  ============  ======  ==========  ================================================
 
-A buffer state is 0 free, 1 filling or 2 processing. Busy is high while a
-symbol is processed. Kernel register i holds tap m = i - Q for i < Q, and
-m = i - Q + 1 otherwise. A modulation field is 0 for QPSK, 1 for 16-QAM, and 2
-or 3 for 64-QAM. A layer field is 0 for A, 1 for B, and 2 or 3 for C.
+A buffer state is 0 free, 1 filling or 2 processing. A buffer reads filling
+from the first bin accepted into it until it reads processing, from the edge
+after its last bin is accepted, and it reads processing until the last read of
+its third pass. The first symbol after a core reset fills buffer A, and the
+buffers alternate from then on. A count restart that discards a partial symbol
+fills the same buffer again.
+
+Busy is high from the edge after a symbol's last bin is accepted until the
+sequencer has read the last entry of the symbol's third pass. The pass field
+reads 0 until the first pass starts, a few cycles after busy rises. Soft symbols of
+the symbol can still wait at the output after busy falls, and symbol done
+(section 3.2) marks the take of the last one.
+
+Kernel register i holds tap m = i - Q for i < Q, and m = i - Q + 1 otherwise. A
+modulation field is 0 for QPSK, 1 for 16-QAM, and 2 or 3 for 64-QAM. A layer
+field is 0 for A, 1 for B, and 2 or 3 for C.
 
 3.2 Writes and symbols
 ----------------------
 
-LAYER_MOD, LAYER_MAP and the kernel registers are sampled when a symbol's
-processing starts, so a write takes effect from the next symbol. A write that
-lands in the same ``clk`` cycle as a symbol start takes effect from the symbol
-after it.
+LAYER_MOD, LAYER_MAP and the kernel registers are sampled for a symbol at the
+fifth or sixth ``clk`` edge after the edge that accepts its last bin. The
+sequencer starts two or three edges after that acceptance, by the phase of its
+two-cycle read slot, and the registers are copied three edges later, one edge
+after its first read request. A write lands in the core before the slave answers
+it with OKAY, so a write answered before the last bin is accepted applies to
+that symbol. A write that lands at the sampling edge or later applies from the
+next symbol.
 
 (erasure revision) The erasure threshold, CTRL bits 25:16, is sampled in the same
 way. A write that changes it while a symbol is in flight reads back at once, but
@@ -148,19 +164,32 @@ input-restarted status. A bin accepted in the same cycle as the write lands is
 still counted in the old sequence.
 
 A symbol is done when its last soft symbol is taken at the output. Then the
-symbol-done status is set and SYMBOLS is incremented. When a status event and a
-write of one to the same bit meet in one cycle, the event wins and the bit stays
-set. ``irq`` is high while any bit of IRQ_STATUS is set together with its
-enable. It follows a change within four ``hclk`` cycles.
+symbol-done status is set and SYMBOLS is incremented. A symbol without data
+carriers outputs nothing, so it is never done, sets no symbol-done status and is
+not counted in SYMBOLS. When a status event and a write of one to the same bit
+meet in one cycle, the event wins and the bit stays set. ``irq`` is high while
+any bit of IRQ_STATUS is set together with its enable. It follows a change
+within four ``hclk`` cycles.
 
 3.3 AHB-Lite slave
 ------------------
 
 A transfer starts in an address phase with ``ahb_hsel``, ``ahb_hready`` and
-``ahb_htrans`` NONSEQ or SEQ. IDLE and BUSY receive a zero-wait OKAY. The slave
-inserts wait states until the core has completed the access, which takes about
-four ``hclk`` cycles. Each transfer is a complete access to its register, and
+``ahb_htrans`` NONSEQ or SEQ. IDLE and BUSY receive a zero-wait OKAY. While
+the slave has no data phase of its own, ``ahb_hreadyout`` is high and
+``ahb_hresp`` is low. Each transfer is a complete access to its register, and
 transfers are carried out in order.
+
+The slave inserts wait states until the core has completed the access. At the
+rated clocks a transfer receives its OKAY after 3 to 9 wait states and an ERROR
+caused by a core reset after 1 to 10, so a master's time-out must allow at
+least 10. Each change of the request is answered at the slave within five
+``hclk`` cycles, four ``clk`` cycles in the core (less than two ``hclk`` cycles)
+and three ``hclk`` cycles in the slave's synchronizer and response flop. A
+transfer that follows another at once first waits for the previous acknowledge
+to fall, so its OKAY comes after at most nine wait states, and the synchronizer
+of the core reset can delay an ERROR by one more cycle. When no synchronizer
+stage resolves late, an OKAY comes after 3 to 7 wait states.
 
 The following transfers receive a two-cycle ERROR response and change nothing:
 a size other than word, an address with bits 1:0 not zero, an unmapped offset
@@ -206,7 +235,8 @@ Requests that meet on one resource have the outcomes below.
 =========================================  ============================================
 Case                                       Outcome
 =========================================  ============================================
-AHB write and symbol start, same cycle     the symbol uses the old value
+AHB write landing at a symbol's sampling   the symbol uses the old value
+edge
 count restart and accepted bin, same       the bin belongs to the old sequence, the
 cycle                                      next one is carrier 0
 status event and write-one-to-clear        the bit stays set

@@ -94,12 +94,17 @@ section 2.5 therefore holds for any spacing of the input.
 2.3 Passes
 ----------
 
-The sequencer issues one carrier every two cycles, from carrier 0 to 2,808, in
-each of three passes, which is 16,854 cycles for a symbol. Each pass follows the
-previous one without a gap. The read stream runs 2Q carriers ahead of issue, so
-that the window holds carriers k-2Q to k+2Q when carrier k is issued. Between
-two symbols the window is flushed with 2Q empty entries. Carriers outside 0 to
-2,808 are absent.
+The sequencer reads one window entry every two cycles. Each pass reads carriers
+0 to 2,808 and then 2Q empty entries, which flush the window, so a pass takes
+2(2,809 + 2Q) cycles (5,622 at Q = 1 and 5,630 at Q = 3). The passes of a symbol
+follow each other without a gap. The read stream runs 2Q entries ahead of issue,
+so that the window holds carriers k-2Q to k+2Q when carrier k is issued.
+Carriers outside 0 to 2,808 are absent.
+
+With continuous input, the next symbol's pass 1 starts 8 cycles after the last
+entry of pass 3 is read at Q = 1, and 4 cycles after it at Q = 2 and 3. A symbol
+then starts every 6(2,809 + 2Q) + 8 cycles at Q = 1 (16,874) and every
+6(2,809 + 2Q) + 4 cycles at Q = 2 and 3 (16,882 and 16,894).
 
 Pass 1 rebuilds interference from pilots alone. Passes 2 and 3 use this pass's
 decisions for lower carriers and the previous pass's decisions for higher ones.
@@ -126,19 +131,48 @@ own symbol's threshold.
 --------------------------
 
 Absent output back-pressure, a symbol's last soft symbol leaves within 18,000
-cycles of its last bin. Processing takes 16,854 cycles, the read, window,
-coefficient and combiner pipeline about 40, and the formatter and FIFO about 20,
-which leaves about 1,080 cycles of margin. In pass 3 the output carries one soft
-symbol every two cycles at most, and at that rate when ``sym_ready`` is held
-high.
+cycles of its last bin. Pass 1 starts two or three cycles after the last bin is
+accepted, by the phase of the two-cycle read slot, and the three passes read
+their last entry 6(2,809 + 2Q) cycles later. Carrier 2,808 is issued 7 cycles
+after that read, and its soft symbol leaves 17 cycles after the issue, through
+the combiner, the decision loop, the divider and the FIFO. The last soft symbol
+therefore leaves 16,892 or 16,893 cycles after the last bin at Q = 1 and at most
+16,917 cycles after it at Q = 3, which leaves a margin of 1,083 cycles. In pass 3
+the output carries one soft symbol every two cycles at most, and at that rate
+when ``sym_ready`` is held high.
 
-The output FIFO holds 32 entries. A pass-3 data carrier is issued only with a
-credit, one credit a FIFO entry, returned when the entry is read. The credits
-cover the 60 cycles from issue to the FIFO at full rate. Back-pressure therefore
-stops issue and never stalls the decision loop. Once ``sym_ready`` has been low
-for 300 cycles within pass 3, exactly 34 soft symbols leave on consecutive
-cycles after it rises and stays high. The block that takes the output must
-accept such a burst.
+The output FIFO holds 32 entries. A present pass-3 carrier is read only with a
+credit, one credit a FIFO entry. A data carrier returns its credit when its word
+moves from the FIFO into the output register, and a pilot or control carrier
+returns it five cycles after its read. A data carrier reaches the FIFO 4Q + 23
+cycles after its read (27 at Q = 1), well within the 64 cycles that 32 credits
+cover at one read every two cycles. Back-pressure therefore stops the reads and
+never stalls the decision loop, and no soft symbol is lost, doubled or
+reordered.
+
+After a stall, the words held in the block leave on consecutive cycles once
+``sym_ready`` is high. The block that takes the output must accept such a burst.
+Since a carrier is read 2Q entries ahead of its issue, a stall within pass 3
+ends with the FIFO holding 32 words less the data carriers that wait in the
+window, which are one to 2Q, and the output register one more. At Q = 1 up to
+four words of carriers issued after ``sym_ready`` rises reach the FIFO in time to
+join the burst. A stall over the end of a symbol leaves no carrier waiting, so
+the FIFO can hold 32 words. The bursts are given in the table below. Within
+pass 3 the values apply to stalls of 300 cycles or more with the carrier layout
+of ISDB-T mode 2, and vary with the stall's phase against the read slot and with
+the types of the waiting carriers.
+
+=====  ===================  =============
+Q      Burst within pass 3  Largest burst
+=====  ===================  =============
+1      33 to 35             35
+2      30 to 32             33
+3      27 to 29             33
+=====  ===================  =============
+
+The largest burst at Q = 2 and 3 follows a stall over the end of a symbol whose
+last carriers are data carriers. With the pilot that ISDB-T mode 2 places at
+carrier 2,808 it is 32.
 
 3 Arithmetic
 ============
@@ -413,6 +447,18 @@ Clock       Functional period         Shift period    Setup unc.  Hold unc.
 
 The core clock is 15 times the 512/63 MHz sample rate.
 
+Either clock may run at any lower frequency, as long as four ``hclk`` periods
+last at least three ``clk`` periods (``clk`` at 45 MHz or more with ``hclk`` at
+60 MHz). The minimum length of the fabric reset in section 5.4 assumes this
+ratio. Figures that the interface description gives in ``hclk`` cycles, such as
+the AHB wait states, hold at the rated clocks.
+
+``hclk`` may stop while no AHB transfer is in flight, that is after the last
+cycle of a data phase and before the next address phase. While it is stopped,
+``irq`` keeps its level, and it follows the core again within four ``hclk``
+cycles after the clock restarts. A core reset must still last four running
+``hclk`` cycles if a transfer can start before the reset ends.
+
 5.2 Crossings
 -------------
 
@@ -552,14 +598,14 @@ die's core, and a 3:2 core at exactly 46% would be only 0.17% smaller, so the
 first die is fixed as the outline at RTL freeze. The outline is given in the
 table below.
 
-==============  ==========================  ==============
-Item            Size                        Area
-==============  ==========================  ==============
-die             3,060 x 2,040 um            6.242 mm2
-core            3,039.84 x 2,018.52 um      6.136 mm2
+==============  =================================  ==============
+Item            Size                               Area
+==============  =================================  ==============
+die             3,060 x 2,040 um                   6.242 mm2
+core            3,039.84 x 2,018.52 um             6.136 mm2
 core margins    10.08 um east and west,
-                11.34 um north and south
-==============  ==========================  ==============
+                11.34 um south and 10.14 um north
+==============  =================================  ==============
 
 Buffer A stands along the west edge and buffer B along the east edge, each as
 three pairs of macros stacked from the north edge. In each pair the upper macro
@@ -618,9 +664,9 @@ unchanged. The scan ports keep 25% of the core period, 1.923 ns in ``func``.
 The grade adds no cycle. Latency, throughput and every access cycle of
 section 6.1 are the final revision's, so the decision writes keep their odd
 distance from the reads, the output FIFO keeps its 32 entries and credits,
-and the burst of section 2.5 stays at 34 soft symbols. The RTL changes are
-listed below. Each moves a register inside one cycle's logic and keeps its
-result in the same cycle as before.
+and the bursts of section 2.5 are unchanged, at most 35 soft symbols. The RTL
+changes are listed below. Each moves a register inside one cycle's logic and
+keeps its result in the same cycle as before.
 
 ======================  ===========================================  ======================================
 Unit                    Change                                       Reason

@@ -45,7 +45,7 @@ DETAIL_INPUTS    := flow/detail_place.tcl $(SETTINGS) $(BUILD_DIR)/3_1_global_pl
 CTS_INPUTS       := flow/cts.tcl $(SETTINGS) $(BUILD_DIR)/3_2_detail_place.odb
 ROUTE_INPUTS     := flow/route.tcl flow/routing.tcl $(SETTINGS) $(BUILD_DIR)/4_cts.odb
 REPAIR_INPUTS    := flow/route_repair.tcl flow/routing.tcl flow/extract.tcl $(SETTINGS) $(BUILD_DIR)/5_1_route.odb
-LAST_INPUTS      := flow/route_last.tcl flow/routing.tcl flow/extract.tcl $(SETTINGS) $(BUILD_DIR)/5_2_route.odb
+LAST_INPUTS      := flow/route_last.tcl flow/clock_balance.tcl flow/routing.tcl flow/extract.tcl $(SETTINGS) $(BUILD_DIR)/5_2_route.odb
 FINAL_INPUTS     := flow/final.tcl flow/gds.py $(SETTINGS) $(BUILD_DIR)/5_route.odb
 
 # A stage is redone when the content of its inputs changes. Each stamp
@@ -397,10 +397,14 @@ endef
 $(foreach r,$(REVISIONS),$(eval $(call signoff_revision,$(r))))
 
 # Each configuration with --record, to write its figures to runs/signoff.csv
-# after a change that moves them; it needs the revisions' builds.
+# after a change that moves them; it needs the revisions' builds. Only the
+# checks that give the recorded figures run, one configuration at a time,
+# since each run rewrites the file.
+RECORD_CHECKS := bench,size,placement,routing,parasitics,slack,power,sdc,constrained,exceptions,clocks,electrical,corners
+
 .PHONY: signoff-record
 signoff-record:
-	$(MAKE) --no-print-directory $(addprefix signoff-run-,$(REVISIONS)) SIGNOFF_FLAGS=--record
+	$(MAKE) --no-print-directory $(addprefix signoff-run-,$(REVISIONS)) SIGNOFF_FLAGS="--record --only $(RECORD_CHECKS)"
 
 # The base configuration alone, on every core
 signoff-run:

@@ -15,6 +15,7 @@ set_routing
 
 set block   [ord::get_db_block]
 set prefix  $::env(ECO_PREFIX)
+close_diode_gaps
 
 set summary [open $build_dir/summary.txt a]
 

@@ -30,8 +30,8 @@ read_extraction $build_dir/5_2_route.odb
 # Drivers over a limit
 # ================================================================
 # A capacitance violation names the driver, a slew violation a pin on
-# the net. Clock nets belong to the tree, which no stage after it
-# changes, and are left to the sign-off check.
+# the net. Clock nets are left to the clock balance below and to the
+# sign-off check.
 proc limit_drivers {} {
     set drivers {}
     foreach iterm [concat [violators -max_capacitance] [violators -max_slew]] {
@@ -84,33 +84,106 @@ if {[llength $drivers]} {
 }
 
 # ================================================================
+# Clock balance on the routed wires
+# ================================================================
+# The routed clock wires spread the registers more than the tree stage's
+# estimate (the grade's 0.158 ns became 0.497 ns in R24), and the skew
+# left setup paths short. Tree buffers are sized again on the extracted
+# slow corner by a session of its own, each resized buffer is legalized
+# with every other cell locked, and only its nets are routed again. The
+# tree's structure and its cells' names stay. An ECO, which names its
+# buffers with LAST_PREFIX, keeps the tree as it is.
+proc clock_balance {goal resizes} {
+    global build_dir
+    set ::env(ROUTED)       $build_dir/5_route.odb
+    set ::env(SPEF)         $build_dir/5_route_slow.spef
+    set ::env(BALANCE_GOAL) $goal
+    set ::env(RESIZES)      $resizes
+    set log [file rootname $resizes].log
+    exec openroad -exit -no_init -threads 1 flow/clock_balance.tcl > $log 2>@ stderr
+    set handle [open $log]
+    foreach line [split [read $handle] "\n"] {
+        if {[string match "clock balance*" $line] || [string match "  *" $line]} { puts $line }
+    }
+    close $handle
+}
+
+set clock_resizes 0
+if {![info exists ::env(LAST_PREFIX)]} {
+    set resizes $reports/clock_balance.txt
+    clock_balance $routed_clock_goal $resizes
+    set handle [open $resizes]
+    set lines [split [string trim [read $handle]] "\n"]
+    close $handle
+    if {[llength $lines]} {
+        remove_fillers
+        set status {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                dict set status $inst PLACED
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        global_route -start_incremental
+        set touched {}
+        foreach line $lines {
+            lassign $line name master
+            set inst [$block findInst $name]
+            replace_cell $name $master
+            $inst setPlacementStatus PLACED
+            foreach pin {A X} { dict set touched [[$inst findITerm $pin] getNet] 1 }
+            incr clock_resizes
+        }
+        detailed_placement
+        dict for {inst placement} $status { $inst setPlacementStatus $placement }
+        foreach net [dict keys $touched] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental -congestion_report_file $reports/congestion_clock.rpt
+        check_guides
+        route_details
+        filler_placement $fillers
+        connect_supplies
+        check_placement -verbose
+        write_db $build_dir/5_route.odb
+        read_extraction $build_dir/5_route.odb
+        clock_balance 0 $reports/clock_balance_after.txt
+    }
+    puts "$clock_resizes clock buffers resized on the routed wires"
+}
+
+# ================================================================
 # Setup repair on the routed wires
 # ================================================================
-# In a speed grade, each endpoint that the extracted wires leave short
-# gets a buffer beside the driver of the most loaded net on its worst
-# path, and only the buffered nets are routed again. The kit has a single
-# size of many gates, so sizing alone left such a path short (R23).
-proc loaded_driver {endpoint} {
+# Each endpoint that the extracted wires leave short gets a buffer on the
+# net of its worst path with the slowest transition, and only the buffered
+# nets are routed again. Where some loads of that net have 0.1 ns of
+# setup slack or more, the buffer takes those, so the short paths see
+# less load and no extra stage; otherwise it takes every load and the
+# weak driver drives the buffer alone. The kit has a single size of many
+# gates, so sizing alone left such a path short (R23). Repair and routing
+# repeat up to three times while a path is short.
+proc slow_driver {endpoint} {
     sta::redirect_string_begin
     report_checks -path_delay max -to $endpoint -fields {fanout cap slew} -digits 4 -corner slow
     set text [sta::redirect_string_end]
     set driver NULL
-    set most 0.0
-    foreach {line cap name} [regexp -all -inline -line \
-            {^\s+\d+\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+\s+[0-9.]+\s+[\^v]\s+(\S+)\s+\(sg13g2_\w+\)$} $text] {
-        if {$cap <= $most} continue
+    set slowest 0.0
+    foreach {line slew name} [regexp -all -inline -line \
+            {^\s+\d+\s+[0-9.]+\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+\s+[\^v]\s+(\S+)\s+\(sg13g2_\w+\)$} $text] {
+        if {$slew <= $slowest} continue
         regexp {^(.*)/([^/]+)$} $name -> instance pin
         set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $instance]]
         if {$inst eq "NULL"} continue
         set driver [$inst findITerm $pin]
-        set most $cap
+        set slowest $slew
     }
     return $driver
 }
 
 set setup_buffers 0
-set setup_repair  [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne ""}]
-if {$setup_repair && [sta::worst_slack_cmd max] < 0} {
+for {set round 0} {$round < 3 && [sta::worst_slack_cmd max] < 0} {incr round} {
     # A report frees the paths that find_timing_paths returned, so the
     # endpoints are taken first.
     set endpoints [lmap path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
@@ -118,7 +191,7 @@ if {$setup_repair && [sta::worst_slack_cmd max] < 0} {
     }]
     set drivers {}
     foreach endpoint $endpoints {
-        set driver [loaded_driver $endpoint]
+        set driver [slow_driver $endpoint]
         if {$driver ne "NULL"} { dict set drivers $driver 1 }
     }
     remove_fillers
@@ -134,6 +207,12 @@ if {$setup_repair && [sta::worst_slack_cmd max] < 0} {
     foreach driver [dict keys $drivers] {
         set net [$driver getNet]
         set loads [lmap load [$net getITerms] { if {[$load isOutputSignal]} continue; set load }]
+        set slack_loads [lmap load $loads {
+            set pin [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+            if {[get_property $pin slack_max] < 0.1} continue
+            set load
+        }]
+        if {[llength $slack_loads]} { set loads $slack_loads }
         buffer_loads $net $loads {*}[pin_point $driver] $prefix
         puts "setup buffer $prefix$pin_buffers beside [[$driver getInst] getName]/[[$driver getMTerm] getName] for [llength $loads] loads"
         incr setup_buffers
@@ -154,7 +233,7 @@ if {$setup_repair && [sta::worst_slack_cmd max] < 0} {
     check_placement -verbose
     write_db $build_dir/5_route.odb
     read_extraction $build_dir/5_route.odb
-    puts "$setup_buffers setup buffers added on the routed wires"
+    puts [format "setup repair round %d: %d setup buffers in all, setup %.3f ns" $round $setup_buffers [sta::worst_slack_cmd max]]
 }
 puts "$pin_buffers buffers added after routing"
 
@@ -192,7 +271,8 @@ foreach inst [$block getInsts] {
 set handle [open $reports/5_route.txt a]
 foreach line [list "buffers added after routing $pin_buffers, drivers still over a limit [llength $left]" \
                    "hold cells $hold_cells, of which $sram_hold_cells reach an SRAM pin" \
-                   "setup buffers added on the routed wires $setup_buffers"] {
+                   "setup buffers added on the routed wires $setup_buffers" \
+                   "clock buffers resized on the routed wires $clock_resizes"] {
     puts $line
     puts $handle $line
 }

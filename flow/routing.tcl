@@ -15,6 +15,29 @@ proc repair_all {} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 
+# The antenna repair names its diodes ANTENNA_<n> from a count of the
+# diodes in the database, so after an ECO has removed some, a new name met
+# one still in use and the tool crashed (R25). Before the first detailed
+# route of a session, the highest numbers are moved into the gaps, since
+# the router keeps its own copy of every name once it has run.
+proc close_diode_gaps {} {
+    set numbers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} { dict set numbers $number $inst }
+    }
+    set count [dict size $numbers]
+    set free {}
+    foreach number [dict keys $numbers] {
+        if {$number > $count} { lappend free $number }
+    }
+    set gap 0
+    foreach number [lsort -integer -decreasing $free] {
+        while {[dict exists $numbers [incr gap]]} {}
+        [dict get $numbers $number] rename ANTENNA_$gap
+    }
+    if {[llength $free]} { puts "[llength $free] diodes renumbered into the gaps below $count" }
+}
+
 # Detailed route, then diodes for the nets that still break the antenna
 # rule, each round followed by the router on the touched nets.
 proc route_details {} {

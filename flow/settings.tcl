@@ -138,6 +138,12 @@ set reset_tree_buffers   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set route_layers         Metal2-Metal5
 set clock_layers         Metal3-Metal5
 set layer_adjustment     {Metal2 0.25 Metal3 0.25 Metal4 0.05 Metal5 0.05}
+
+# Tree buffers are sized again on the extracted wires of the routed
+# build until the clk registers spread less than this at the slow
+# corner, the spread that the tree stage estimated. ECOs keep the tree.
+set routed_clock_goal    0.30
+set routed_clock_sizes   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set rcx_rules            $platform_dir/IHP_rcx_patterns.rules
 set spef_cap_scale       {slow 1.12 fast 0.88}
 

@@ -34,3 +34,10 @@ set balance_sizes        {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set balance_rounds       5
 set pad_tolerance        0.03
 set report_insertion     1
+
+# ================================================================
+# Routed clock
+# ================================================================
+# The routed tree is held to 0.14 ns, which leaves 60 ps of the grade's
+# 0.2 ns window to the sign-off extraction.
+set routed_clock_goal    0.14

@@ -50,6 +50,11 @@ R21    72108fc    final, release PASS         +0.020       0.0           +0.057 
 R22    -          g16 trial, placement        +0.014       0.0           +0.091      -           -          774,350      r22-grade-trial
 R23    d880251    g16 GDS, sign-off FAIL      -0.073       -0.073        +0.065      0           -          899,850      r23-grade-first-routing
 R24    9df0236    g16 release, record miss    +0.015       0.0           +0.065      0           0          899,873      r23-grade-first-routing
+R25    d83df34    base, sign-off FAIL         -0.030       -0.051        +0.028      0           -          862,865      r25-status-mend-and-routed-clock
+R25    c2675f3    base, record run            +0.042       0.0           +0.033      0           -          864,647      r25-status-mend-and-routed-clock
+R25    c2675f3    erasure, record run         +0.045       0.0           +0.034      0           -          868,521      r25-status-mend-and-routed-clock
+R25    c2675f3    final, record run           +0.045       0.0           +0.033      0           -          870,907      r25-status-mend-and-routed-clock
+R25    c2675f3    g16, record run             +0.139       0.0           +0.082      0           -          897,402      r25-status-mend-and-routed-clock
 =====  =========  ==========================  ===========  ============  ==========  ==========  =========  ===========  ==============
 
 From R07 on, the timing figures are sign-off's, on extracted parasitics with
@@ -68,7 +73,11 @@ a stop, in 4 h 21 min. R20 judged R19's three databases with the kit's cell
 library, release 0.1.4, which sign-off reads from commit 72108fc on; its row
 gives the base. R21 is the release run of release 1.0.1: one ``make signoff``
 of 72108fc from a clean checkout, on the same layouts as R19, with the listed
-reserve miss of the base, in 3 h 36 min.
+reserve miss of the base, in 3 h 36 min. R25 rebuilt every revision after the
+STATUS mend: its first row is the flow's own figure of the stopped clean
+build, and the others come from ``--record`` runs of the checks that give the
+recorded figures, on working builds whose relation to commit c2675f3 the
+record gives. DRC was not run on them.
 
 R02 ran on a Q = 2 netlist of the RTL before Q was set in the top, and R03 on
 the Q = 1 netlist of the same commit. The hold figure before the tree is for

@@ -2,9 +2,9 @@
 .. r25-status-mend-and-routed-clock.rst  STATUS mend, routed clock balance
 .. ----------------------------------------------------------------
 
-==========================================================
+===========================================================
 R25 STATUS Mend, Routed Clock Balance and Last-Stage Repair
-==========================================================
+===========================================================
 
 1 Run
 =====
@@ -38,17 +38,17 @@ Every register's clock arrival was compared between the tree stage's
 placement estimate and the flow's extraction of the routed grade. The two
 agree on the mean but not on the order of the registers:
 
-==========================================  ==============
-Figure                                      Grade, routed
-==========================================  ==============
-``clk`` register spread, placement estimate 0.135 ns
-``clk`` register spread, global routes      0.210 ns
-``clk`` register spread, extracted          0.364 ns
-correlation of the two arrivals             0.22
-mismatch per tree stage, standard deviation 8.5 ps
-largest mismatch of one stage               +73 / -49 ps
-tree depth, insertion at slow               18 stages, 2.8 ns
-==========================================  ==============
+============================================  ==================
+Figure                                        Grade, routed
+============================================  ==================
+``clk`` register spread, placement estimate   0.135 ns
+``clk`` register spread, global routes        0.210 ns
+``clk`` register spread, extracted            0.364 ns
+correlation of the two arrivals               0.22
+mismatch per tree stage, standard deviation   8.5 ps
+largest mismatch of one stage                 +73 / -49 ps
+tree depth, insertion at slow                 18 stages, 2.8 ns
+============================================  ==================
 
 No single net or buffer size accounts for the spread. It grows with the
 depth of the tree from the detours and layer choices of each routed clock
@@ -139,9 +139,22 @@ short path, so the setup repair's choice of net did not run, and its
 database had no gap in the diode numbers. Both ECOs and the grade's last
 stage ran with the scripts of that commit.
 
+A run of the grade's configuration without ``--release``, with ``--only
+drc``, judged the kit's extra rules on the same build of the grade:
+
+.. code-block:: text
+
+   PASS  drc  3 of 3 items passed, 2706 s
+   deck: ran 862 KLayout rules
+
+The mutant draws of the grade with ``--seed 2`` and ``--seed 3`` ran on the
+sources of commit c2675f3 and caught 28 of 30 and 19 of 20 in control logic,
+and 30 of 30 and 19 of 20. The survivors lie in ``clock_gate`` and
+``sram_512x64``.
+
 5 Not run
 =========
 
-DRC and LVS, gate-level simulation, mutants and the own checks other than
-the two above were not run on these builds. They run in the release run that
-follows.
+LVS, gate-level simulation, coverage and the own checks other than the two
+above were not run on these builds, nor DRC on the release revisions. They
+run in the release run that follows.

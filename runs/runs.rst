@@ -55,6 +55,10 @@ R25    c2675f3    base, record run            +0.042       0.0           +0.033 
 R25    c2675f3    erasure, record run         +0.045       0.0           +0.034      0           -          868,521      r25-status-mend-and-routed-clock
 R25    c2675f3    final, record run           +0.045       0.0           +0.033      0           -          870,907      r25-status-mend-and-routed-clock
 R25    c2675f3    g16, record run             +0.139       0.0           +0.082      0           -          897,402      r25-status-mend-and-routed-clock
+R26    40e440e    base, release PASS          +0.042       0.0           +0.033      0           0          864,647      r26-release-1.1
+R26    40e440e    erasure, release PASS       +0.045       0.0           +0.034      0           0          868,521      r26-release-1.1
+R26    40e440e    final, release PASS         +0.045       0.0           +0.033      0           0          870,907      r26-release-1.1
+R26    40e440e    g16, release PASS           +0.139       0.0           +0.082      0           0          897,402      r26-release-1.1
 =====  =========  ==========================  ===========  ============  ==========  ==========  =========  ===========  ==============
 
 From R07 on, the timing figures are sign-off's, on extracted parasitics with
@@ -77,7 +81,10 @@ reserve miss of the base, in 3 h 36 min. R25 rebuilt every revision after the
 STATUS mend: its first row is the flow's own figure of the stopped clean
 build, and the others come from ``--record`` runs of the checks that give the
 recorded figures, on working builds whose relation to commit c2675f3 the
-record gives. DRC was not run on them.
+record gives. DRC was not run on them. R26 is the release run of release 1.1: one ``make
+signoff`` of 40e440e from a clean checkout, which reproduced R25's layouts and
+passed every configuration and own check but the listed reserve miss of the
+base, in 2 h 00 min.
 
 R02 ran on a Q = 2 netlist of the RTL before Q was set in the top, and R03 on
 the Q = 1 netlist of the same commit. The hold figure before the tree is for

@@ -11,55 +11,71 @@ grade g16 is the final revision's function built again from RTL for a `clk`
 period of 7.690 ns (130.032 MHz) in the same outline and pins (`grade/g16`,
 section 9 of the specification).
 
-**Release 1.1 is not yet declared.** The bin writer now keeps a buffer
-filling until the sequencer marks it busy, so STATUS never reads the buffer of
-a complete symbol as free (`tb/ici_canceller_tb.sv`, the `ahb` run's STATUS
-sweep, fails on the RTL before the change). The change is in the base RTL, so
-every revision and the grade were built again from RTL in run R25
-(`runs/r25-status-mend-and-routed-clock.rst`). The routed builds now have
-their clock tree buffers sized again on the extracted wires and a setup repair
-in the last stage, and the ECO route closes the gaps in the diode numbers that
-crashed the antenna repair. Run R26, one `make signoff` of commit 40e440e in a
-new clone with an empty build folder, is the release run of release 1.1 and
-had not ended when this was written. Release 1.0.1 (commit 72108fc, run R21)
-is the last release signed off; its layouts differ from the current ones.
+**Release 1.1 is signed off, at commit 40e440e.** In run R26, one `make
+signoff` of that commit, in a new clone with an empty build folder, built the
+base revision, both ECOs on its routed database (erasure-gated feedback, then
+output rounding, which gives the final revision), the speed grade g16 from its
+patched sources and the views of every configuration, ran each
+configuration's whole sign-off at the release bars (`signoff run --release`)
+and the own checks of each, without a stop and in 2 h 00 min. All four
+configurations gave SIGNOFF PASS, and every own check and bad input passed
+but one listed miss, the base revision's decision-loop reserve
+(`runs/r26-release-1.1.rst`).
 
-![final revision of release 1.0.1, routed in R21: cells in blue, SRAMs in gold](runs/layout.png)
+Release 1.1 carries the STATUS mend: the bin writer keeps a buffer filling
+until the sequencer marks it busy, so STATUS never reads the buffer of a
+complete symbol as free. The `ahb` run's STATUS sweep fails on the RTL before
+the mend. Every layout was built again from RTL (R25,
+`runs/r25-status-mend-and-routed-clock.rst`), with the clock tree's buffers
+sized again on the extracted wires of the routed build, a setup repair in the
+last stage and the ECO route's diode renumbering.
 
-## Targets and results
+![final revision, routed in R26: cells in blue, SRAMs in gold](runs/layout.png)
 
+## Release 1.1: targets and results
+
+Every figure comes from run R26 unless the source column says otherwise.
 Timing is at the slow corner (1.08 V, 125 C) in `func`, with 5% OCV,
 extracted parasitics and the kit's cell library, release 0.1.4; hold is the
 worst over both modes and all three corners. The final revision carries both
 ECOs, and the grade is the final revision's function at 7.690 ns.
 
-The figures below come from run R25: `--record` runs of the checks that
-give the recorded figures (`make signoff-record`) on builds of the current
-scripts, and the own checks named. DRC, LVS, gate-level runs, mutants and
-coverage of these builds run in R26.
-
 | Target | Specification | Base | Erasure | Final | Grade g16 | Source |
 |---|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS, release bars | PASS, 30 checks | PASS, 31 checks | PASS, 31 checks | PASS, 30 checks | `signoff run --release` |
 | core clock | 8.203 ns, grade 7.690 ns | constrained | constrained | constrained | constrained | `constraints/func.sdc`, `grade/g16/period.sdc` |
 | setup slack | at least 0 | +0.042 ns | +0.045 ns | +0.045 ns | +0.139 ns | `slack` |
 | hold slack | at least 0 | +0.033 ns | +0.034 ns | +0.033 ns | +0.082 ns | `slack` |
-| utilization | 46% as routed | 45.89% | 45.96% | 45.99% | 46.43% | `placement` |
-| power | (reported) | 59.13 mW | 59.47 mW | 59.52 mW | 69.11 mW | `power` |
-| `clk` register spread at slow | under 0.2 ns for the grade | - | - | - | 0.160 ns | `make check-clocks` |
-| SRAM clock lead | about 1.0 ns | - | - | - | 0.950 to 1.079 ns | `make check-clocks` |
-| decision-loop reserve | 0.5 ns, for the erasure gate | 0.358 / 1.220 ns, missed, listed | - | - | - | `make check-reserves`, cycles A / B |
+| slew, capacitance, fanout | Liberty and SDC limits | no miss | no miss | no miss | no miss | `electrical` |
+| port skew | within 0.5 ns of the register mean | 0.162 ns | 0.164 ns | 0.163 ns | 0.089 ns | `clocks` |
+| `clk` register spread at slow | under 0.2 ns for the grade | 0.309 ns | 0.311 ns | 0.311 ns | 0.160 ns | `clocks`, `make check-clocks` |
+| SRAM clock lead at slow | about 1.0 ns | 0.991 to 1.168 ns | 0.996 to 1.169 ns | 0.997 to 1.169 ns | 0.950 to 1.079 ns | `make check-clocks` |
+| decision-loop reserve | 0.5 ns, spent by the erasure ECO | 0.358 / 1.220 ns, missed, listed | 0.360 / 1.141 ns | 0.360 / 1.141 ns | 0.445 / 2.693 ns | `make check-reserves`, cycles A / B |
+| formatter reserve | 2.0 ns, spent by the rounding ECO | 3.232 ns | 3.229 ns | 1.562 ns | 2.600 ns | `make check-reserves`, FIFO write |
 | latency, last bin to last soft symbol | at most 18,000 cycles | 16,892 | 16,892 | 16,892 | 16,893 | bench run `workload` |
 | cycles a carrier in pass 3 | at most 2.0 | 2.0 | 2.0 | 2.0 | 2.0 | bench run `workload` |
+| utilization | 46% as routed, +/- 0.5 | 45.89% | 45.96% | 45.99% | 46.43% | `make check-utilization` |
+| outline | 3:2, fixed at RTL freeze | 3,060 x 2,040 um | same | same | same | `goals`, `frozen` |
+| scan chains | 8, seven on `clk` balanced, one on `hclk` | 5,887 flops | 5,919 flops | 5,921 flops | 5,958 flops | `make check-scan` |
+| views | same cell, pins and shapes as the final revision | - | - | - | same, 217 pins | `make check-views` |
+| static IR drop | 3% per rail | 0.39% | 0.39% | 0.39% | 1.36% | `ir` |
+| power | (reported) | 59.13 mW | 59.47 mW | 59.52 mW | 69.11 mW | `power` |
+| DRC and LVS | no violation | 0, clean | 0, clean | 0, clean | 0, clean | `drc`, `lvs` |
+| DRC with the kit's extra rules | no violation | - | - | - | 0, 862 rules | `drc` without `--release`, R25 |
+| coverage, lines / branches | 90% | 99.77 / 99.67% | 99.77 / 99.68% | 99.77 / 99.68% | 99.78 / 99.68% | `coverage` |
+| mutants, default draw | 85% of 30, 70% of 20 | 100% / 90% | 100% / 90% | 100% / 90% | 100% / 90% | `mutants` |
 | mutants, `--seed 2` / `--seed 3` | 85% of 30, 70% of 20 | - | - | - | 28 of 30, 19 of 20 / 30 of 30, 19 of 20 | `mutants`, R25 |
 
-The grade's mutant draws ran on the sources of commit c2675f3. The release
-revisions' draws with seeds 2 and 3 last ran in R20, on the bench before the
-STATUS sweep. The base keeps 0.358 ns in cycle A of the decision loop, under
-the 0.5 ns that the plan kept for the erasure gate, which the erasure ECO did
-not need, since it adds no gate to the loop. The miss stands in
-`signoff/pending`.
+The grade's DRC with the kit's extra rules and its mutant draws with seeds
+2 and 3 ran in R25, on a build whose DEF R26 reproduced byte for byte and on
+the same sources. The release revisions' draws with seeds 2 and 3 last ran in
+R20, on the bench before the STATUS sweep, and the extra rules last passed on
+them in R17, on release 1.0's layout. The base keeps 0.358 ns in cycle A of
+the decision loop, under the 0.5 ns that the plan kept for the erasure gate.
+The erasure ECO, which adds no gate to the loop, left it at 0.360 ns. The
+miss stands in `signoff/pending`.
 
-![speed grade g16, routed in R24 before the STATUS mend: cells in blue, SRAMs in gold](runs/r24-grade-g16.png)
+![speed grade g16, routed in R26: cells in blue, SRAMs in gold](runs/r26-grade-g16.png)
 
 ## Closed and open
 
@@ -70,22 +86,21 @@ testbench, which starts every run from random values, and the patched benches
 of both ECOs, the constraints of both modes, the flow from synthesis to GDS
 with its own clock tree, repair on extracted routes, clock balance and setup
 repair on the routed wires and a last limit check, the ECO stages on the
-routed database, the grade's sources, settings and sign-off configuration,
-the hand-off views and the project's own checks, and release 1.0.1 (R21).
+routed database, the speed grade g16, the hand-off views and the project's
+own checks, release 1.0.1 (R21) and release 1.1 from one clean `make signoff`
+(R26), with `runs/signoff.csv` written by `make signoff-record` (R25).
 
 Open:
 
-* release 1.1: run R26, one `make signoff` of all four configurations from a
-  clean checkout, had not ended when this was written;
 * the base revision keeps 0.358 ns in cycle A of the decision loop against the
   plan's 0.5 ns reserve, listed in `signoff/pending`;
 * mutants that no port shows survive each draw, as `doc/verification.rst`,
   sections 6.2 and 6.4, explains for each;
-* the kit's extra DRC rules on the grade, which the release bars leave out:
-  a run without `--release` was started on R25's build of the grade;
+* the kit's extra DRC rules and the mutant draws with seeds 2 and 3 were not
+  run on the release revisions' new layouts;
 * release 1.0.1's layouts were not rebuilt and compared with R21's, whose
-  build folder is gone with the machine it ran on; the STATUS mend changes
-  every layout, so those of release 1.1 differ from them.
+  build folder went with the machine it ran on; the STATUS mend changes every
+  layout, so those of release 1.1 differ from them.
 
 ## Layout of the repository
 

@@ -49,6 +49,7 @@ ECOs, and the grade is the final revision's function at 7.690 ns.
 | slew, capacitance, fanout | Liberty and SDC limits | no miss | no miss | no miss | no miss | `electrical` |
 | port skew | within 0.5 ns of the register mean | 0.162 ns | 0.164 ns | 0.163 ns | 0.089 ns | `clocks` |
 | `clk` register spread at slow | under 0.2 ns for the grade | 0.309 ns | 0.311 ns | 0.311 ns | 0.160 ns | `clocks`, `make check-clocks` |
+| clock insertion at slow / fast | (reported) | 2.729 / 1.145 ns | 2.735 / 1.148 ns | 2.735 / 1.148 ns | 2.703 / 1.115 ns | `make check-clocks` |
 | SRAM clock lead at slow | about 1.0 ns | 0.991 to 1.168 ns | 0.996 to 1.169 ns | 0.997 to 1.169 ns | 0.950 to 1.079 ns | `make check-clocks` |
 | decision-loop reserve | 0.5 ns, spent by the erasure ECO | 0.358 / 1.220 ns, missed, listed | 0.360 / 1.141 ns | 0.360 / 1.141 ns | 0.445 / 2.693 ns | `make check-reserves`, cycles A / B |
 | formatter reserve | 2.0 ns, spent by the rounding ECO | 3.232 ns | 3.229 ns | 1.562 ns | 2.600 ns | `make check-reserves`, FIFO write |
@@ -56,6 +57,7 @@ ECOs, and the grade is the final revision's function at 7.690 ns.
 | cycles a carrier in pass 3 | at most 2.0 | 2.0 | 2.0 | 2.0 | 2.0 | bench run `workload` |
 | utilization | 46% as routed, +/- 0.5 | 45.89% | 45.96% | 45.99% | 46.43% | `make check-utilization` |
 | outline | 3:2, fixed at RTL freeze | 3,060 x 2,040 um | same | same | same | `goals`, `frozen` |
+| cells placed, synthesized | (counted) | 52,835, 36,232 | 53,072, 36,687 | 53,355, 36,516 | 56,038, 37,308 | `placement`, `size` |
 | scan chains | 8, seven on `clk` balanced, one on `hclk` | 5,887 flops | 5,919 flops | 5,921 flops | 5,958 flops | `make check-scan` |
 | views | same cell, pins and shapes as the final revision | - | - | - | same, 217 pins | `make check-views` |
 | static IR drop | 3% per rail | 0.39% | 0.39% | 0.39% | 1.36% | `ir` |

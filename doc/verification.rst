@@ -168,9 +168,11 @@ Run                              Drives and checks                              
                                  with the sequencer idle (quarter-cycle steps) and
                                  behind a third pass (half-cycle steps), so that
                                  the accesses cover every cycle from eight before
-                                 to two after it. The last bin's buffer must read
-                                 filling and then processing, never free, and a
-                                 buffer processing must read busy.
+                                 to two after it. A step that the planned reads
+                                 miss gets up to two more reads. The last bin's
+                                 buffer must read filling and then processing,
+                                 never free, and a buffer processing must read
+                                 busy.
 ``+test=config_change``          Three symbols with different configurations,       none
                                  each written after the previous symbol's last
                                  bin while that symbol is in flight.

@@ -112,7 +112,8 @@ hold WNS                   +0.033 ns            +0.082 ns
 =========================  ===================  ===================
 
 The sign-off command's figures of the same builds, from ``--record`` runs of
-the checks that give the recorded figures (``make signoff-record``), are
+the checks that give the recorded figures (those of ``make signoff-record``,
+each configuration in a run of its own on four cores), are
 below. They renew every row of ``runs/signoff.csv`` and add the grade's.
 Each run passed its 13 checks.
 

@@ -90,7 +90,8 @@ with its own clock tree, repair on extracted routes, clock balance and setup
 repair on the routed wires and a last limit check, the ECO stages on the
 routed database, the speed grade g16, the hand-off views and the project's
 own checks, release 1.0.1 (R21) and release 1.1 from one clean `make signoff`
-(R26), with `runs/signoff.csv` written by `make signoff-record` (R25).
+(R26), with `runs/signoff.csv` written by `--record` runs of the checks that
+`make signoff-record` runs (R25).
 
 Open:
 

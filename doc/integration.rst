@@ -261,14 +261,16 @@ into ``build/handoff/g16``. Its ``func`` constraints are ``period.sdc``,
 which sets the period and the scan budget, read ahead of ``func.sdc``.
 
 The chip sees the differences below. Latency and throughput are the same in
-cycles, so they are 6.3% shorter in time.
+cycles, so they are 6.3% shorter in time. The latency is that of specification
+section 2.5 at Q = 1, from the last bin to the soft symbol of carrier 2,807,
+which is the last data carrier with mode 2's pilot at carrier 2,808.
 
 ==================  ==================================  ===============================
 Item                Final revision                      Speed grade g16
 ==================  ==================================  ===============================
 ``clk`` period      8.203 ns                            7.690 ns
 scan budget         2.051 ns                            1.923 ns
-latency             16,892 to 16,893 cycles             16,892 to 16,893 cycles
+latency, Q = 1      16,892 or 16,893 cycles             16,892 or 16,893 cycles
 output FIFO         32 entries, bursts of up to 35      32 entries, bursts of up to 35
 ==================  ==================================  ===============================
 

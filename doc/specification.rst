@@ -134,10 +134,14 @@ Absent output back-pressure, a symbol's last soft symbol leaves within 18,000
 cycles of its last bin. Pass 1 starts two or three cycles after the last bin is
 accepted, by the phase of the two-cycle read slot, and the three passes read
 their last entry 6(2,809 + 2Q) cycles later. Carrier 2,808 is issued 7 cycles
-after that read, and its soft symbol leaves 17 cycles after the issue, through
-the combiner, the decision loop, the divider and the FIFO. The last soft symbol
-therefore leaves 16,892 or 16,893 cycles after the last bin at Q = 1 and at most
-16,917 cycles after it at Q = 3, which leaves a margin of 1,083 cycles. In pass 3
+after that read, and its soft symbol leaves 19 cycles after the issue, through
+the combiner, the decision loop, the divider and the FIFO. Carrier 2,808's soft
+symbol therefore leaves 6(2,809 + 2Q) + 28 or 29 cycles after the last bin, that
+is 16,894 or 16,895 cycles at Q = 1 and at most 16,919 cycles at Q = 3, which
+leaves a margin of 1,081 cycles. When the last data carrier is k, the last soft
+symbol leaves 2(2,808 - k) cycles earlier. With the pilot that mode 2 places at
+carrier 2,808 this is carrier 2,807's, 16,892 or 16,893 cycles after the last
+bin at Q = 1. In pass 3
 the output carries one soft symbol every two cycles at most, and at that rate
 when ``sym_ready`` is held high.
 

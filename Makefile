@@ -287,8 +287,9 @@ ci:
 # every step that failed.
 REVISIONS     := base erasure rounding g16
 SIGNOFF_CORES := 7
-OWN_CHECKS    := check-scan check-utilization check-clocks check-reserves check-pins
-OWN_CASES     := check-scan-case check-utilization-case check-clocks-case check-reserves-case check-pins-case check-loop-case
+OWN_CHECKS    := check-scan check-utilization check-clocks check-reserves check-reserves-listed check-pins
+OWN_CASES     := check-scan-case check-utilization-case check-clocks-case check-reserves-case check-reserves-listed-case \
+                 check-pins-case check-loop-case
 
 # make signoff applies the release bars (--release): nothing may be open,
 # every figure must lie within 2% of runs/signoff.csv (the record check),
@@ -323,7 +324,7 @@ rev_design_g16       := $(G16_DESIGN)
 rev_reserves_base    :=
 rev_reserves_erasure := LOOP_RESERVE=0
 rev_reserves_rounding:= LOOP_RESERVE=0 ROUNDING_RESERVE=0
-rev_reserves_g16     := GRADE=g16 LOOP_RESERVE=0 ROUNDING_RESERVE=0 CLOCK_WINDOW=0.2 RESERVE_SETTINGS=grade/g16/reserves.tcl
+rev_reserves_g16     := GRADE=g16 LOOP_RESERVE=0 ROUNDING_RESERVE=0 CLOCK_WINDOW=0.2
 rev_inputs_base      := $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/views/$(DESIGN).lef
 rev_inputs_erasure   := $(ECO_DIR)/erasure/6_final.gds $(ECO_DIR)/erasure/views/$(DESIGN).lef
 rev_inputs_rounding  := $(ECO_DIR)/rounding/6_final.gds $(ECO_DIR)/rounding/views/$(DESIGN).lef
@@ -370,7 +371,7 @@ define revision_steps
 	    if [ $$$$step = signoff-run-$(1) ]; then \
 	        $$(MAKE) --no-print-directory $$$$step; \
 	    else \
-	        $$(rev_reserves_$(1)) $$(MAKE) --no-print-directory $$$$step \
+	        $$(rev_reserves_$(1)) REVISION=$(1) $$(MAKE) --no-print-directory $$$$step \
 	            ROUTED=$$(rev_build_$(1))/6_final.odb SCAN_SOURCE=$$(rev_build_$(1))/6_final.v \
 	            SCAN_DATABASE=$$(rev_build_$(1))/6_final.odb CHECKS_DIR=$$(rev_checks_$(1)) \
 	            PARASITICS=$$(rev_out_$(1))/parasitics PIN_DESIGN=$$(rev_design_$(1)) $$(rev_leaves_$(1)); \

@@ -114,6 +114,15 @@ set sram_branch_buffer   sg13g2_buf_16
 set sram_branch_step     500.0
 
 # ================================================================
+# Decision loop
+# ================================================================
+# Registers that end each cycle of the loop, as the reserve check
+# groups them
+set loop_cycle_a_registers {*result_u*}
+set loop_cycle_b_registers {u_slicer.decision_re* u_slicer.decision_im* u_slicer.copy_level*}
+set loop_reserve           0.5
+
+# ================================================================
 # Repair
 # ================================================================
 set slew_margin          20

@@ -15,11 +15,12 @@ SCAN_CASE        := tests/cases/scan_swapped_links.tcl
 UTILIZATION_CASE := tests/cases/utilization_removed_cells.tcl
 CLOCKS_CASE      := tests/cases/clocks_lead_target.tcl
 RESERVES_CASE    := tests/cases/reserves_loop_target.tcl
+LISTED_CASE      := tests/cases/reserves_listed_row.txt
 PINS_CASE        := tests/cases/pins_decision_enable.sed
 LOOP_CASE        := tests/cases/loop_late_copies.sed
 
 .PHONY: check-scan check-scan-case check-utilization check-utilization-case check-clocks check-clocks-case \
-        check-reserves check-reserves-case check-pins check-pins-case check-loop-case
+        check-reserves check-reserves-case check-reserves-listed check-reserves-listed-case check-pins check-pins-case check-loop-case
 
 # Runs a check into its log and prints its verdict line. A check that
 # stops without a verdict, or passes with an error status, fails.
@@ -134,6 +135,21 @@ check-reserves-case:
 	    RESERVE_SETTINGS=$(RESERVES_CASE) ROUTED=$(ROUTED) PARASITICS=$(PARASITICS) \
 	        $(CHECKS_OPENROAD) scripts/check_reserves.tcl,\
 	    ^FAIL reserves: ,$(RESERVES_CASE))
+
+# The figure that signoff/pending lists for the revision's missed loop
+# reserve, which no build may fall below
+REVISION ?= base
+check-reserves-listed:
+	$(call check_verdict,check-reserves-listed,\
+	    LISTED=1 REVISION=$(REVISION) ROUTED=$(ROUTED) PARASITICS=$(PARASITICS) \
+	        $(CHECKS_OPENROAD) scripts/check_reserves.tcl)
+
+# A row that lists 2.0 ns for the loop, which neither cycle keeps
+check-reserves-listed-case:
+	$(call check_rejects,check-reserves-listed-case,\
+	    LISTED=1 REVISION=base PENDING=$(LISTED_CASE) ROUTED=$(ROUTED) PARASITICS=$(PARASITICS) \
+	        $(CHECKS_OPENROAD) scripts/check_reserves.tcl,\
+	    ^FAIL reserves-listed: ,$(LISTED_CASE))
 
 # ================================================================
 # Clock leaves that an ECO gave flops

@@ -41,3 +41,10 @@ set report_insertion     1
 # The routed tree is held to 0.14 ns, which leaves 60 ps of the grade's
 # 0.2 ns window to the sign-off extraction.
 set routed_clock_goal    0.14
+
+# ================================================================
+# Decision loop
+# ================================================================
+# Cycle A ends at the sign and magnitude of u, which synthesis names
+# after the slicer's compare parts.
+set loop_cycle_a_registers {u_slicer.g_part*}

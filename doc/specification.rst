@@ -423,6 +423,12 @@ at the slow corner for a further gate on the fed-back decision. The leaves of th
 clock tree at the slicer and decision loop drive at most six sinks, so that flops
 added later can join them.
 
+Both ends of the loop hang from one branch of the clock tree, so that their
+clocks share all but the last few stages. The registers behind the loop's clock
+gate, where cycle A ends and cycle B starts, are clocked 0.3 ns after the loop's
+other registers. This moves slack from cycle B, which has about 0.9 ns more at
+equal clocks, to cycle A.
+
 The decisions of the current pass for carriers below k-2 reach the combiner by
 carrier index, not by position, so a gap in issue changes no result.
 
@@ -710,4 +716,6 @@ and -u - 1 below. Cycle B compares m with the thresholds 2Gs, 4Gs and 6Gs and
 loads the decision and its four copies. The combined symbol that the formatter
 takes is formed again from sign and magnitude after the register. A monitor in
 the testbench runs of the project's pin check compares, in each cycle A, the
-copies with the decision sliced in the cycle before.
+copies with the decision sliced in the cycle before. The grade's loop shares
+one branch of the clock tree as the base's does, without the lag, since the
+grade holds every register within 0.2 ns of the others.

@@ -43,9 +43,12 @@ proc tree_path {iterm} {
     return $path
 }
 
+# Registers behind the decision loop's gate count without the lag that
+# the tree gives them.
 set sinks {}
 set paths {}
 set below {}
+set offsets {}
 foreach pin [all_registers -clock clk -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} continue
     set index [llength $sinks]
@@ -53,9 +56,17 @@ foreach pin [all_registers -clock clk -clock_pins] {
     set path [tree_path [sta::sta_to_db_pin $pin]]
     lappend paths $path
     foreach inst $path { dict lappend below $inst $index }
+    set offset 0.0
+    foreach inst $path {
+        foreach pattern $loop_gate_cells {
+            if {[string match $pattern [$inst getName]]} { set offset $loop_clock_lag }
+        }
+    }
+    lappend offsets $offset
 }
 
-proc times {} { lmap pin $::sinks { arrival $pin } }
+proc sink_time {index} { expr {[arrival [lindex $::sinks $index]] - [lindex $::offsets $index]} }
+proc times {} { lmap pin $::sinks offset $::offsets { expr {[arrival $pin] - $offset} } }
 
 proc extremes {times} {
     set sorted [lsort -real $times]
@@ -96,6 +107,22 @@ set count   12
 set current [times]
 lassign [extremes $current] low high
 set setup_floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
+
+# The decision loop keeps its reserve, or its slack before the first
+# move where that is less.
+set loop_pins {}
+foreach pattern [concat $loop_cycle_a_registers $loop_cycle_b_registers] {
+    foreach cell [get_cells -quiet $pattern] {
+        lappend loop_pins {*}[get_pins -quiet -of_objects $cell -filter "direction == input && name == D"]
+    }
+}
+if {![llength $loop_pins]} { error "no decision loop register matches its patterns" }
+
+proc loop_slack {} {
+    tcl::mathfunc::min {*}[lmap pin $::loop_pins { get_property $pin slack_max }]
+}
+set loop_floor [expr {min($loop_reserve, [loop_slack])}]
+puts [format "clock balance: decision loop slack %.3f ns at %d registers" [loop_slack] [llength $loop_pins]]
 puts [format "clock balance: clk register spread %.4f ns (%.4f to %.4f) on %d registers" \
           [expr {$high - $low}] $low $high [llength $sinks]]
 
@@ -132,7 +159,7 @@ while {$goal > 0 && $high - $low > $goal && $rounds < 200} {
         set gain 0.0
         foreach index [dict get $below $parent] {
             set gain [expr {$gain + [excess [lindex $current $index] $centre $half] \
-                                  - [excess [arrival [lindex $sinks $index]] $centre $half]}]
+                                  - [excess [sink_time $index] $centre $half]}]
         }
         replace_cell [$inst getName] $old
         if {$gain > $best_gain} {
@@ -155,10 +182,10 @@ while {$goal > 0 && $high - $low > $goal && $rounds < 200} {
         set before_cost [expr {$before_cost + [excess $time $centre $half]}]
         set after_cost  [expr {$after_cost + [excess $new $centre $half]}]
     }
-    if {$after_cost >= $before_cost || [sta::worst_slack_cmd max] < $setup_floor} {
+    if {$after_cost >= $before_cost || [sta::worst_slack_cmd max] < $setup_floor || [loop_slack] < $loop_floor} {
         # The subtree's estimate leaves out the grandparent's load, so a
         # move that fails over the whole tree, or that costs the worst
-        # setup slack, is undone and not tried again.
+        # setup slack or the loop's, is undone and not tried again.
         replace_cell [$inst getName] $old
         dict set tried $best 1
         continue
@@ -169,8 +196,8 @@ while {$goal > 0 && $high - $low > $goal && $rounds < 200} {
     puts [format "  %-24s %-14s -> %-14s spread %.4f ns" [$inst getName] $old $master [expr {$high - $low}]]
 }
 
-puts [format "clock balance: clk register spread %.4f ns (%.4f to %.4f) after %d resized buffers, setup %.3f ns" \
-          [expr {$high - $low}] $low $high [dict size $resized] [sta::worst_slack_cmd max]]
+puts [format "clock balance: clk register spread %.4f ns (%.4f to %.4f) after %d resized buffers, setup %.3f ns, loop %.3f ns" \
+          [expr {$high - $low}] $low $high [dict size $resized] [sta::worst_slack_cmd max] [loop_slack]]
 
 set handle [open $::env(RESIZES) w]
 dict for {name master} $resized { puts $handle "$name $master" }

@@ -348,6 +348,45 @@ proc build_gated {gate} {
     return [expr {$depth + 1}]
 }
 
+# Decision loop
+# The registers that end the two cycles of the decision loop share one
+# branch: the loop gate's clones, and a buffer in place of a gate for
+# the loop's ungated registers. Their clocks then part a few stages
+# above the registers, so that the routed balance moves both ends of
+# the loop together and OCV is charged on short paths only.
+proc loop_member {inst patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} { return 1 }
+    }
+    return 0
+}
+
+proc build_loop {registers gates} {
+    set items [lmap iterm $registers {pin_item $iterm}]
+    lassign [item_box $items] x0 y0 x1 y1
+    set name [new_name ${::tree_prefix}_loop_group]
+    set group [new_clock_cell $::free_group_cell $name [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    set net [new_clock_net ${name}_net]
+    [$group findITerm X] connect $net
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $net
+    }
+
+    set depth 0
+    set items {}
+    foreach gate [concat $gates [list $group]] {
+        set depth [expr {max($depth, [build_gated $gate])}]
+        lappend items [pin_item [input_of $gate]]
+    }
+    while {[llength $items] > $::leaf_size} {
+        set items [next_level $items]
+        incr depth
+    }
+    set top [drive_groups [list $items] $::tree_buffer ${::tree_prefix}_loop]
+    list [lindex $top 0] [expr {$depth + $::gate_levels + 1}]
+}
+
 # Balanced top
 # With balanced_top, the subtree tops are joined in pairs instead of by
 # levels, those in a channel from its mouth. A set is halved along the
@@ -397,6 +436,21 @@ proc build_tree {clock} {
     set port_net [$port getNet]
     lassign [register_loads $port_net] registers gates
 
+    set loop_registers {}
+    set loop_gates {}
+    set loop {}
+    foreach iterm $registers {
+        if {[loop_member [$iterm getInst] $::loop_cycle_b_registers]} { lappend loop_registers $iterm }
+    }
+    foreach gate $gates {
+        if {[loop_member $gate $::loop_gate_cells]} { lappend loop_gates $gate }
+    }
+    if {[llength $loop_registers] && [llength $loop_gates]} {
+        set registers [lmap iterm $registers { if {$iterm in $loop_registers} continue; set iterm }]
+        set gates [lmap gate $gates { if {$gate in $loop_gates} continue; set gate }]
+        set loop [build_loop $loop_registers $loop_gates]
+    }
+
     # Ungated groups
     # Ungated registers spread over the whole die, so levels built from
     # their leaves alone run long wires and arrive well after the compact
@@ -424,6 +478,7 @@ proc build_tree {clock} {
         set level [expr {[build_gated $gate] + $::gate_levels}]
         dict lappend joining $level [pin_item [input_of $gate]]
     }
+    if {[llength $loop]} { dict lappend joining [lindex $loop 1] [lindex $loop 0] }
     set free [expr {[llength $groups] ? {} : $registers}]
     foreach iterm $free { $iterm disconnect }
     foreach gate $gates { [input_of $gate] disconnect }
@@ -743,6 +798,57 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     set sized [expr {[llength $balance_sizes] ? ", $resized buffers resized" : ""}]
     puts "balancing round $round: $padded delay cells$sized"
     detailed_placement
+}
+
+# ================================================================
+# Decision loop lag
+# ================================================================
+# Cycle A of the loop ends at the loop gate's registers and cycle B
+# starts there, and at equal clocks cycle B has about 0.9 ns more slack.
+# Delay cells in front of each loop gate clock its registers
+# loop_clock_lag after the loop's ungated registers, which moves slack
+# from cycle B to cycle A.
+proc loop_lag {gated free} {
+    estimate_parasitics -placement
+    expr {[mean [lmap iterm $gated {late_arrival $iterm}]] - [mean [lmap iterm $free {late_arrival $iterm}]]}
+}
+
+if {$loop_clock_lag > 0} {
+    set loop_gates {}
+    set loop_free  {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm GCLK] ne "NULL" && [loop_member $inst $loop_gate_cells]} {
+            lappend loop_gates $inst
+        } elseif {[$inst findITerm SCD] ne "NULL" && [loop_member $inst $loop_cycle_b_registers]} {
+            lappend loop_free [$inst findITerm CLK]
+        }
+    }
+    set loop_gated {}
+    set nodes [concat {*}[lmap gate $loop_gates {clock_children $gate}]]
+    while {[llength $nodes]} {
+        set nodes [lassign $nodes node]
+        if {[$node findITerm SCD] ne "NULL"} {
+            lappend loop_gated [$node findITerm CLK]
+        } else {
+            lappend nodes {*}[clock_children $node]
+        }
+    }
+    if {![llength $loop_gated] || ![llength $loop_free]} { error "the decision loop has no gated or no ungated registers" }
+
+    set start [loop_lag $loop_gated $loop_free]
+    set lag $start
+    set lag_cells 0
+    foreach {master step} $pad_cells {
+        while {$loop_clock_lag - $lag > $step / 2.0} {
+            foreach gate $loop_gates { incr lag_cells [pad_loads [list [input_of $gate]] $step] }
+            set before $lag
+            set lag [loop_lag $loop_gated $loop_free]
+            if {$lag - $before < $step / 4.0} { error "a delay cell in front of the loop gates added [format %.3f [expr {$lag - $before}]] ns" }
+        }
+    }
+    detailed_placement
+    puts [format "decision loop lag %.3f ns, from %.3f ns, with %d delay cells at %d loop gates" \
+              [loop_lag $loop_gated $loop_free] $start $lag_cells [llength $loop_gates]]
 }
 
 # Register latency at both corners, for the log and the stage report.

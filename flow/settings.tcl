@@ -117,9 +117,14 @@ set sram_branch_step     500.0
 # Decision loop
 # ================================================================
 # Registers that end each cycle of the loop, as the reserve check
-# groups them
+# groups them, and the loop's clock gate. The tree hangs both ends of
+# the loop from one branch and clocks the gate's registers a lag after
+# the others. The routed balance keeps the lag and holds the loop's
+# slack to the reserve.
 set loop_cycle_a_registers {*result_u*}
 set loop_cycle_b_registers {u_slicer.decision_re* u_slicer.decision_im* u_slicer.copy_level*}
+set loop_gate_cells        {u_slicer.u_loop_gate.u_cell*}
+set loop_clock_lag         0.3
 set loop_reserve           0.5
 
 # ================================================================

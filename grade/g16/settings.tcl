@@ -48,3 +48,7 @@ set routed_clock_goal    0.14
 # Cycle A ends at the sign and magnitude of u, which synthesis names
 # after the slicer's compare parts.
 set loop_cycle_a_registers {u_slicer.g_part*}
+
+# The grade holds its register spread under 0.2 ns, and its final
+# revision has spent the loop reserve, so the loop gate takes no lag.
+set loop_clock_lag         0.0

@@ -9,7 +9,10 @@
 source flow/settings.tcl
 foreach lib $corner_libs(slow) { read_liberty $lib }
 read_db $::env(ROUTED)
+sta::redirect_string_begin
 read_spef $::env(SPEF)
+set log [sta::redirect_string_end]
+if {[regexp -line {^.*STA-165\d.*$} $log line]} { error "$::env(SPEF) does not fit the database: $line" }
 
 set goal  $::env(BALANCE_GOAL)
 set sizes $routed_clock_sizes

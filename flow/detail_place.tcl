@@ -88,7 +88,7 @@ proc build_reset_tree {} {
         foreach group [split_groups $items $count] {
             set name "reset_tree_${level}_$index"
             set inst [odb::dbInst_create $block $master $name]
-            set net  [odb::dbNet_create $block $name]
+            set net  [odb::dbNet_create $block ${name}_net]
             [$inst findITerm X] connect $net
             set sum_x 0
             set sum_y 0
@@ -149,7 +149,7 @@ proc buffer_flop_loads {} {
         lassign [$output getAvgXY] found x y
         insert_buffer -buffer_cell $flop_load_buffer -net [sta::find_net [[$output getNet] getName]] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name flop_load -net_name flop_load
+            -buffer_name flop_load -net_name flop_load_net
         incr count
     }
     return $count

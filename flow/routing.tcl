@@ -66,7 +66,13 @@ proc read_extraction {database} {
         set handle [open $build_dir/5_route_$corner.spef w]
         puts -nonewline $handle $scaled
         close $handle
+        # A SPEF net or pin that the database lacks would leave its net
+        # without parasitics, and repair would see the path too fast.
+        sta::redirect_string_begin
         read_spef -corner $corner $build_dir/5_route_$corner.spef
+        set log [sta::redirect_string_end]
+        puts -nonewline $log
+        if {[regexp -line {^.*STA-165\d.*$} $log line]} { error "$build_dir/5_route_$corner.spef does not fit the database: $line" }
     }
 }
 

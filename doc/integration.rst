@@ -95,17 +95,35 @@ The abstract carries no antenna gate or diffusion area on any pin, so the
 chip's antenna check and repair cannot see the gates behind the block's inputs.
 The chip must add the areas below to its own check of the wires that it lays to
 the pins. They are the Metal1 areas of the kit's cells that connect to each pin.
-Every input that a cell reads enters a port buffer, apart from the clocks, and
-every output is driven by a port buffer. The flow inserts each port buffer as an
-sg13g2_buf_4, and placement and timing repair can resize it, so the netlist of
-each revision names the cell at each pin. Of the kit's buffers, sg13g2_buf_1 has
-the smallest gate area at A (0.1807 um2) and sg13g2_buf_2 the smallest diffusion
-area at X (0.7068 um2). The pins are grouped in the table below.
+Every output is driven by a port buffer. Every input that a cell reads, apart
+from the clocks, enters one cell: its port buffer, which the flow inserts as an
+sg13g2_buf_4 and timing repair can resize, or a delay cell that hold repair
+puts in its place. The netlist of each revision names the cell at each pin, and
+another build of the block can change it. Of the cells that the flow places
+there, the delay cells sg13g2_dlygate4sd1_1 to sg13g2_dlygate4sd3_1 have the
+smallest gate area at A, 0.1092 um2, so the chip may assume no less at any
+input that a cell reads. Of the kit's buffers, sg13g2_buf_2 has the smallest
+diffusion area at X (0.7068 um2).
+
+The netlists of the base, erasure and final revisions of release 1.2 (run R29)
+have the same cells at every pin. In them the 99 inputs ``bin_data[63:0]``,
+``ahb_hwdata[25:0]``, ``ahb_haddr[5:2]``, ``ahb_hwrite``, ``ahb_hresetn``,
+``scan_mode``, ``scan_in[7]`` and ``sym_ready`` enter a delay cell, and the 21 inputs
+``ahb_haddr[1:0]``, ``ahb_haddr[11:6]``, ``ahb_hready``, ``ahb_hsel``,
+``ahb_hsize[2:0]``, ``ahb_htrans[1]`` and ``scan_in[6:0]`` enter an
+sg13g2_buf_4. The grade's netlist has the same cells at its pins, but
+``ahb_haddr[5:2]``, ``ahb_hwrite`` and ``scan_mode`` enter an sg13g2_buf_4 in it,
+which leaves 93 inputs at a delay cell and 27 at a buffer. The table below gives
+the areas of each group.
 
 ==========================  =========================================  ===========  ==============
 Pins                        Cell pins on the net                       Gate area    Diffusion area
 ==========================  =========================================  ===========  ==============
-other inputs                A of one sg13g2_buf_4                      0.3146 um2   none
+inputs at a delay cell      A of one sg13g2_dlygate4sd3_1              0.1092 um2   none
+inputs at a buffer          A of one sg13g2_buf_4                      0.3146 um2   none
+``rst_n``                   A of one sg13g2_dlygate4sd3_1 and of one   0.1092 um2   2.0154 um2
+                            sg13g2_antennanp
+``bin_valid``, ``scan_en``  A of one sg13g2_buf_8                      0.7254 um2   none
 ``clk``                     A of two sg13g2_buf_16, the roots of the   2.9016 um2   none
                             register tree and of the SRAM branch
 ``hclk``                    A of one sg13g2_buf_16, the tree root      1.4508 um2   none

@@ -59,6 +59,16 @@ R26    40e440e    base, release PASS          +0.042       0.0           +0.033 
 R26    40e440e    erasure, release PASS       +0.045       0.0           +0.034      0           0          868,521      r26-release-1.1
 R26    40e440e    final, release PASS         +0.045       0.0           +0.033      0           0          870,907      r26-release-1.1
 R26    40e440e    g16, release PASS           +0.139       0.0           +0.082      0           0          897,402      r26-release-1.1
+R27    -          base GDS, trial a           +0.086       0.0           +0.099      0           -          862,223      r27-loop-clock-branch
+R27    77482ce    base GDS, trial b           +0.128       0.0           +0.100      0           -          862,221      r27-loop-clock-branch
+R28    57c812f    base, release PASS          +0.128       0.0           +0.100      0           0          863,919      r28-loop-branch-signoff
+R28    57c812f    erasure, release PASS       +0.040       0.0           +0.010      0           0          867,644      r28-loop-branch-signoff
+R28    57c812f    final, release PASS         +0.040       0.0           +0.010      0           0          870,036      r28-loop-branch-signoff
+R28    57c812f    g16, sign-off FAIL          -0.038       -0.038        +0.047      0           0          897,422      r28-loop-branch-signoff
+R29    12092a3    base, release PASS          +0.128       0.0           +0.100      0           0          863,919      r29-release-1.2
+R29    12092a3    erasure, release PASS       +0.040       0.0           +0.010      0           0          867,644      r29-release-1.2
+R29    12092a3    final, release PASS         +0.040       0.0           +0.010      0           0          870,036      r29-release-1.2
+R29    12092a3    g16, release PASS           +0.039       0.0           +0.019      0           0          897,642      r29-release-1.2
 =====  =========  ==========================  ===========  ============  ==========  ==========  =========  ===========  ==============
 
 From R07 on, the timing figures are sign-off's, on extracted parasitics with
@@ -84,7 +94,13 @@ recorded figures, on working builds whose relation to commit c2675f3 the
 record gives. DRC was not run on them. R26 is the release run of release 1.1: one ``make
 signoff`` of 40e440e from a clean checkout, which reproduced R25's layouts and
 passed every configuration and own check but the listed reserve miss of the
-base, in 2 h 00 min.
+base, in 2 h 00 min. R27's two trials rebuilt the base from R26's placement
+with the decision loop on one clock branch, without and with the loop lag; their
+figures are the flow's last stage, whose extraction gave R26's sign-off slack
+to the picosecond. R28 is one ``make signoff`` of 57c812f from a clean
+checkout: the release revisions passed and the grade missed setup. R29 is the
+release run of release 1.2: one ``make signoff`` of 12092a3 from a clean
+checkout, which passed every configuration and own check in 1 h 46 min.
 
 R02 ran on a Q = 2 netlist of the RTL before Q was set in the top, and R03 on
 the Q = 1 netlist of the same commit. The hold figure before the tree is for

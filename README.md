@@ -11,30 +11,34 @@ grade g16 is the final revision's function built again from RTL for a `clk`
 period of 7.690 ns (130.032 MHz) in the same outline and pins (`grade/g16`,
 section 9 of the specification).
 
-**Release 1.1 is signed off, at commit 40e440e.** In run R26, one `make
+**Release 1.2 is signed off, at commit 12092a3.** In run R29, one `make
 signoff` of that commit, in a new clone with an empty build folder, built the
 base revision, both ECOs on its routed database (erasure-gated feedback, then
 output rounding, which gives the final revision), the speed grade g16 from its
 patched sources and the views of every configuration, ran each
 configuration's whole sign-off at the release bars (`signoff run --release`)
-and the own checks of each, without a stop and in 2 h 00 min. All four
+and the own checks of each, without a stop and in 1 h 46 min. All four
 configurations gave SIGNOFF PASS, and every own check and bad input passed
-but one listed miss, the base revision's decision-loop reserve
-(`runs/r26-release-1.1.rst`).
+(`runs/r29-release-1.2.rst`).
 
-Release 1.1 carries the STATUS mend: the bin writer keeps a buffer filling
-until the sequencer marks it busy, so STATUS never reads the buffer of a
-complete symbol as free. The `ahb` run's STATUS sweep fails on the RTL before
-the mend. Every layout was built again from RTL (R25,
-`runs/r25-status-mend-and-routed-clock.rst`), with the clock tree's buffers
-sized again on the extracted wires of the routed build, a setup repair in the
-last stage and the ECO route's diode renumbering.
+Release 1.2 hangs both ends of the decision loop from one branch of the clock
+tree and clocks the registers behind the loop's clock gate 0.3 ns after the
+loop's other registers. The base keeps 0.784 ns in cycle A and 0.916 ns in
+cycle B against the plan's 0.5 ns reserve, where release 1.1 kept 0.358 ns in
+cycle A (R27, `runs/r27-loop-clock-branch.rst`). The routed clock balance
+keeps the lag and may not take the loop below its reserve, and the own check
+`check-reserves-listed` fails a build whose loop falls below the figure that a
+row of `signoff/pending` lists. The grade takes the shared branch without the
+lag. Its reset-tree and flop-load nets no longer share names with cells,
+which had left them without parasitics in the flow's own timing (R28,
+`runs/r28-loop-branch-signoff.rst`). Release 1.1 carried the STATUS mend (R25,
+R26).
 
-![final revision, routed in R26: cells in blue, SRAMs in gold](runs/layout.png)
+![final revision, routed in R29: cells in blue, SRAMs in gold](runs/layout.png)
 
-## Release 1.1: targets and results
+## Release 1.2: targets and results
 
-Every figure comes from run R26 unless the source column says otherwise.
+Every figure comes from run R29 unless the source column says otherwise.
 Timing is at the slow corner (1.08 V, 125 C) in `func`, with 5% OCV,
 extracted parasitics and the kit's cell library, release 0.1.4; hold is the
 worst over both modes and all three corners. The final revision carries both
@@ -44,40 +48,42 @@ ECOs, and the grade is the final revision's function at 7.690 ns.
 |---|---|---|---|---|---|---|
 | sign-off | SIGNOFF PASS, release bars | PASS, 30 checks | PASS, 31 checks | PASS, 31 checks | PASS, 30 checks | `signoff run --release` |
 | core clock | 8.203 ns, grade 7.690 ns | constrained | constrained | constrained | constrained | `constraints/func.sdc`, `grade/g16/period.sdc` |
-| setup slack | at least 0 | +0.042 ns | +0.045 ns | +0.045 ns | +0.139 ns | `slack` |
-| hold slack | at least 0 | +0.033 ns | +0.034 ns | +0.033 ns | +0.082 ns | `slack` |
+| setup slack | at least 0 | +0.128 ns | +0.040 ns | +0.040 ns | +0.039 ns | `slack` |
+| hold slack | at least 0 | +0.100 ns | +0.010 ns | +0.010 ns | +0.019 ns | `slack` |
 | slew, capacitance, fanout | Liberty and SDC limits | no miss | no miss | no miss | no miss | `electrical` |
-| port skew | within 0.5 ns of the register mean | 0.162 ns | 0.164 ns | 0.163 ns | 0.089 ns | `clocks` |
-| `clk` register spread at slow | under 0.2 ns for the grade | 0.309 ns | 0.311 ns | 0.311 ns | 0.160 ns | `clocks`, `make check-clocks` |
-| clock insertion at slow / fast | (reported) | 2.729 / 1.145 ns | 2.735 / 1.148 ns | 2.735 / 1.148 ns | 2.703 / 1.115 ns | `make check-clocks` |
-| SRAM clock lead at slow | about 1.0 ns | 0.991 to 1.168 ns | 0.996 to 1.169 ns | 0.997 to 1.169 ns | 0.950 to 1.079 ns | `make check-clocks` |
-| decision-loop reserve | 0.5 ns, spent by the erasure ECO | 0.358 / 1.220 ns, missed, listed | 0.360 / 1.141 ns | 0.360 / 1.141 ns | 0.445 / 2.693 ns | `make check-reserves`, cycles A / B |
-| formatter reserve | 2.0 ns, spent by the rounding ECO | 3.232 ns | 3.229 ns | 1.562 ns | 2.600 ns | `make check-reserves`, FIFO write |
+| port skew | within 0.5 ns of the register mean | 0.284 ns | 0.283 ns | 0.283 ns | 0.105 ns | `clocks` |
+| `clk` register spread at slow | under 0.2 ns for the grade | 0.438 ns, with the 0.3 ns loop lag | 0.433 ns | 0.433 ns | 0.171 ns | `clocks`, `make check-clocks` |
+| clock insertion at slow / fast | (reported) | 2.722 / 1.139 ns | 2.726 / 1.141 ns | 2.727 / 1.141 ns | 2.735 / 1.135 ns | `make check-clocks` |
+| SRAM clock lead at slow | about 1.0 ns | 0.955 to 1.152 ns | 0.958 to 1.160 ns | 0.958 to 1.161 ns | 0.892 to 1.056 ns | `make check-clocks` |
+| decision-loop reserve | 0.5 ns, spent by the erasure ECO | 0.784 / 0.916 ns | 0.748 / 0.837 ns | 0.748 / 0.837 ns | 0.433 / 2.661 ns | `make check-reserves`, cycles A / B |
+| formatter reserve | 2.0 ns, spent by the rounding ECO | 3.198 ns | 3.195 ns | 1.514 ns | 2.652 ns | `make check-reserves`, FIFO write |
 | latency, last bin to last soft symbol | at most 18,000 cycles | 16,892 | 16,892 | 16,892 | 16,893 | bench run `workload` |
 | cycles a carrier in pass 3 | at most 2.0 | 2.0 | 2.0 | 2.0 | 2.0 | bench run `workload` |
-| utilization | 46% as routed, +/- 0.5 | 45.89% | 45.96% | 45.99% | 46.43% | `make check-utilization` |
+| utilization | 46% as routed, +/- 0.5 | 45.88% | 45.94% | 45.98% | 46.43% | `make check-utilization` |
 | outline | 3:2, fixed at RTL freeze | 3,060 x 2,040 um | same | same | same | `goals`, `frozen` |
-| cells placed, synthesized | (counted) | 52,835, 36,232 | 53,072, 36,687 | 53,355, 36,516 | 56,038, 37,308 | `placement`, `size` |
+| cells placed, synthesized | (counted) | 52,757, 36,232 | 52,986, 36,687 | 53,269, 36,516 | 56,116, 37,308 | `placement`, `size` |
 | scan chains | 8, seven on `clk` balanced, one on `hclk` | 5,887 flops | 5,919 flops | 5,921 flops | 5,958 flops | `make check-scan` |
 | views | same cell, pins and shapes as the final revision | - | - | - | same, 217 pins | `make check-views` |
-| static IR drop | 3% per rail | 0.39% | 0.39% | 0.39% | 1.36% | `ir` |
-| power | (reported) | 59.13 mW | 59.47 mW | 59.52 mW | 69.11 mW | `power` |
+| static IR drop | 3% per rail | 0.37% | 0.38% | 0.38% | 0.59% | `ir` |
+| power | (reported) | 59.03 mW | 59.41 mW | 59.45 mW | 69.24 mW | `power` |
 | DRC and LVS | no violation | 0, clean | 0, clean | 0, clean | 0, clean | `drc`, `lvs` |
-| DRC with the kit's extra rules | no violation | - | - | - | 0, 862 rules | `drc` without `--release`, R25 |
+| DRC with the kit's extra rules | no violation | - | - | - | 0, 862 rules, on release 1.1's layout | `drc` without `--release`, R25 |
 | coverage, lines / branches | 90% | 99.77 / 99.67% | 99.77 / 99.68% | 99.77 / 99.68% | 99.78 / 99.68% | `coverage` |
 | mutants, default draw | 85% of 30, 70% of 20 | 100% / 90% | 100% / 90% | 100% / 90% | 100% / 90% | `mutants` |
 | mutants, `--seed 2` / `--seed 3` | 85% of 30, 70% of 20 | - | - | - | 28 of 30, 19 of 20 / 30 of 30, 19 of 20 | `mutants`, R25 |
 
-The grade's DRC with the kit's extra rules and its mutant draws with seeds
-2 and 3 ran in R25, on a build whose DEF R26 reproduced byte for byte and on
-the same sources. The release revisions' draws with seeds 2 and 3 last ran in
-R20, on the bench before the STATUS sweep, and the extra rules last passed on
-them in R17, on release 1.0's layout. The base keeps 0.358 ns in cycle A of
-the decision loop, under the 0.5 ns that the plan kept for the erasure gate.
-The erasure ECO, which adds no gate to the loop, left it at 0.360 ns. The
-miss stands in `signoff/pending`.
+The grade's DRC with the kit's extra rules ran in R25 on the grade's layout
+of release 1.1, which R29 replaces, and its mutant draws with seeds 2 and 3
+ran in R25 on the same sources and bench as now. The release revisions'
+draws with seeds 2 and 3 last ran in R20, on the bench before the STATUS
+sweep, and the extra rules last passed on them in R17, on release 1.0's
+layout. The base's register spread includes the 0.3 ns loop lag. The routed
+clock balance, which counts the registers behind the loop's clock gate
+without their lag, ended at 0.291 ns in the flow's extraction. The
+erasure ECO, which adds no gate to the loop, leaves cycle A at 0.748 ns.
+`signoff/pending` lists nothing.
 
-![speed grade g16, routed in R26: cells in blue, SRAMs in gold](runs/r26-grade-g16.png)
+![speed grade g16, routed in R29: cells in blue, SRAMs in gold](runs/r29-grade-g16.png)
 
 ## Closed and open
 
@@ -86,24 +92,23 @@ revisions and the grade, plan review table, bit-exact reference model with its
 cases, the RTL of every unit at Q = 1 with the STATUS mend, the self-checking
 testbench, which starts every run from random values, and the patched benches
 of both ECOs, the constraints of both modes, the flow from synthesis to GDS
-with its own clock tree, repair on extracted routes, clock balance and setup
-repair on the routed wires and a last limit check, the ECO stages on the
-routed database, the speed grade g16, the hand-off views and the project's
-own checks, release 1.0.1 (R21) and release 1.1 from one clean `make signoff`
-(R26), with `runs/signoff.csv` written by `--record` runs of the checks that
+with its own clock tree, whose decision loop shares one branch, repair on
+extracted routes, clock balance and setup repair on the routed wires and a
+last limit check, the ECO stages on the routed database, the speed grade g16,
+the hand-off views and the project's own checks, releases 1.0.1 (R21), 1.1
+(R26) and 1.2 (R29), each from one clean `make signoff`, with
+`runs/signoff.csv` written by `--record` runs of the checks that
 `make signoff-record` runs (R25).
 
 Open:
 
-* the base revision keeps 0.358 ns in cycle A of the decision loop against the
-  plan's 0.5 ns reserve, listed in `signoff/pending`;
 * mutants that no port shows survive each draw, as `doc/verification.rst`,
   sections 6.2 and 6.4, explains for each;
 * the kit's extra DRC rules and the mutant draws with seeds 2 and 3 were not
-  run on the release revisions' new layouts;
+  run on release 1.2's layouts;
 * release 1.0.1's layouts were not rebuilt and compared with R21's, whose
-  build folder went with the machine it ran on; the STATUS mend changes every
-  layout, so those of release 1.1 differ from them.
+  build folder went with the machine it ran on, and every later release
+  changed every layout.
 
 ## Layout of the repository
 

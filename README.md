@@ -96,16 +96,17 @@ with its own clock tree, whose decision loop shares one branch, repair on
 extracted routes, clock balance and setup repair on the routed wires and a
 last limit check, the ECO stages on the routed database, the speed grade g16,
 the hand-off views and the project's own checks, releases 1.0.1 (R21), 1.1
-(R26) and 1.2 (R29), each from one clean `make signoff`, with
-`runs/signoff.csv` written by `--record` runs of the checks that
-`make signoff-record` runs (R25).
+(R26) and 1.2 (R29), each from one clean `make signoff`. After R29,
+`--record` runs of the checks that `make signoff-record` runs wrote
+R29's figures to `runs/signoff.csv`, one configuration at a time, on R29's
+builds; R29 itself was held to R25's.
 
 Open:
 
 * mutants that no port shows survive each draw, as `doc/verification.rst`,
   sections 6.2 and 6.4, explains for each;
-* the kit's extra DRC rules and the mutant draws with seeds 2 and 3 were not
-  run on release 1.2's layouts;
+* the kit's extra DRC rules were not run on release 1.2's layouts, and the
+  mutant draws with seeds 2 and 3 not on the release revisions' current bench;
 * release 1.0.1's layouts were not rebuilt and compared with R21's, whose
   build folder went with the machine it ran on, and every later release
   changed every layout.

@@ -141,9 +141,8 @@ is 16,894 or 16,895 cycles at Q = 1 and at most 16,919 cycles at Q = 3, which
 leaves a margin of 1,081 cycles. When the last data carrier is k, the last soft
 symbol leaves 2(2,808 - k) cycles earlier. With the pilot that mode 2 places at
 carrier 2,808 this is carrier 2,807's, 16,892 or 16,893 cycles after the last
-bin at Q = 1. In pass 3
-the output carries one soft symbol every two cycles at most, and at that rate
-when ``sym_ready`` is held high.
+bin at Q = 1. In pass 3 the output carries one soft symbol every two cycles at
+most, and at that rate when ``sym_ready`` is held high.
 
 The output FIFO holds 32 entries. A present pass-3 carrier is read only with a
 credit, one credit a FIFO entry. A data carrier returns its credit when its word

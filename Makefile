@@ -46,7 +46,7 @@ CTS_INPUTS       := flow/cts.tcl $(SETTINGS) $(BUILD_DIR)/3_2_detail_place.odb
 ROUTE_INPUTS     := flow/route.tcl flow/routing.tcl $(SETTINGS) $(BUILD_DIR)/4_cts.odb
 REPAIR_INPUTS    := flow/route_repair.tcl flow/routing.tcl flow/extract.tcl $(SETTINGS) $(BUILD_DIR)/5_1_route.odb
 LAST_INPUTS      := flow/route_last.tcl flow/clock_balance.tcl flow/routing.tcl flow/extract.tcl $(SETTINGS) $(BUILD_DIR)/5_2_route.odb
-FINAL_INPUTS     := flow/final.tcl flow/gds.py $(SETTINGS) $(BUILD_DIR)/5_route.odb
+FINAL_INPUTS     := flow/final.tcl flow/routing.tcl flow/gds.py $(SETTINGS) $(BUILD_DIR)/5_route.odb
 
 # A stage is redone when the content of its inputs changes. Each stamp
 # holds a hash of the inputs and is rewritten only when the hash differs.
@@ -260,7 +260,7 @@ ci-floorplan-case:
 
 ci:
 	@passed=0; failed=0; \
-	for step in ci-function ci-model ci-xprop ci-xprop-case check-pins check-pins-case check-loop-case ci-flow ci-early ci-floorplan ci-floorplan-case; do \
+	for step in ci-function ci-model ci-xprop ci-xprop-case check-pins check-pins-case check-loop-case check-antenna-gds-case ci-flow ci-early ci-floorplan ci-floorplan-case; do \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "PASS $$step"; \
 	    else \
@@ -287,9 +287,9 @@ ci:
 # every step that failed.
 REVISIONS     := base erasure rounding g16
 SIGNOFF_CORES := 7
-OWN_CHECKS    := check-scan check-utilization check-clocks check-reserves check-reserves-listed check-pins
+OWN_CHECKS    := check-scan check-utilization check-clocks check-reserves check-reserves-listed check-pins check-antenna-gds
 OWN_CASES     := check-scan-case check-utilization-case check-clocks-case check-reserves-case check-reserves-listed-case \
-                 check-pins-case check-loop-case
+                 check-pins-case check-loop-case check-antenna-gds-case
 
 # make signoff applies the release bars (--release): nothing may be open,
 # every figure must lie within 2% of runs/signoff.csv (the record check),

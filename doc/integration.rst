@@ -132,6 +132,15 @@ inputs at a buffer          A of one sg13g2_buf_4                      0.3146 um
 every output                X of one sg13g2_buf_4                      none         1.4136 um2
 ==========================  =========================================  ===========  ==============
 
+Inside the block, every SRAM input that logic drives and every cell input
+that an SRAM output drives has an sg13g2_antennanp of its own beside the pin,
+on the same net. An SRAM input held by a tie cell has the tie cell's junction
+beside it instead. The block's GDS is checked with the kit's KLayout antenna
+deck, changed so that a diode or driver counts only from the metal layer that
+joins it to the gate, and with the metal and gates inside the SRAMs included.
+No net of the block may exceed a cumulative ratio of 220 there, and ratios
+between 200 and 220 are reported (``make check-antenna-gds``).
+
 3 Power
 =======
 

@@ -83,7 +83,7 @@ $(ECO_DIR)/$(1)/5_route.odb: $(ECO_DIR)/$(1)/5_3_last.stamp
 	@grep -h -E "^(buffers added|setup wns)" $(ECO_DIR)/$(1)/reports/5_route.txt $(ECO_DIR)/$(1)/logs/5_3_last.log | head -3
 
 # Final database, netlist and GDS with the base script
-$(ECO_DIR)/$(1)/6_final.stamp: flow/final.tcl flow/gds.py flow/common.tcl flow/settings.tcl $(ECO_DIR)/$(1)/5_route.odb FORCE
+$(ECO_DIR)/$(1)/6_final.stamp: flow/final.tcl flow/routing.tcl flow/gds.py flow/common.tcl flow/settings.tcl $(ECO_DIR)/$(1)/5_route.odb FORCE
 	$$(eco_stamp)
 $(ECO_DIR)/$(1)/6_final.gds: $(ECO_DIR)/$(1)/6_final.stamp
 	$$(call eco_stage,$(1),6_final,BUILD_DIR=$(ECO_DIR)/$(1) $(ECO_OPENROAD) flow/final.tcl)

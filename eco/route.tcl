@@ -107,6 +107,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+place_diodes ${prefix}diode_
 
 # Only the cells that the patch and repair added, and start cells that
 # repair resized, may move.

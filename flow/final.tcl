@@ -3,10 +3,12 @@
 # ----------------------------------------------------------------
 
 source flow/common.tcl
+source flow/routing.tcl
 load_checkpoint 5_route
 connect_supplies
 check_supplies
 check_macros
+check_diodes
 
 # A Verilog netlist can't hold a net and an instance of one name, which
 # insert_buffer gives where its numbered buffer and net names meet.

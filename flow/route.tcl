@@ -12,6 +12,13 @@ set_dont_use $dont_use_cells
 set_routing
 
 # ================================================================
+# Diodes at the SRAMs
+# ================================================================
+place_diodes
+detailed_placement
+connect_supplies
+
+# ================================================================
 # Global route
 # ================================================================
 global_route -congestion_report_file $reports/congestion.rpt -verbose
@@ -25,6 +32,7 @@ report_stage 5_1_global_route
 # routes. Only the nets that legalization then touches are routed again.
 repair_all
 global_route -start_incremental
+place_diodes
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
@@ -44,5 +52,6 @@ route_details
 filler_placement $fillers
 connect_supplies
 check_placement -verbose
+check_diodes
 write_db $build_dir/5_1_route.odb
 

@@ -24,6 +24,7 @@ set_routing
 
 set block  [ord::get_db_block]
 set prefix [expr {[info exists ::env(LAST_PREFIX)] ? $::env(LAST_PREFIX) : "last_buffer_"}]
+set diode_prefix [expr {[info exists ::env(LAST_PREFIX)] ? "$::env(LAST_PREFIX)diode_" : "sram_diode_"}]
 read_extraction $build_dir/5_2_route.odb
 
 # ================================================================
@@ -65,6 +66,7 @@ if {[llength $drivers]} {
         dict set touched $net 1
         dict set touched [$block findNet $prefix${pin_buffers}_net] 1
     }
+    foreach net [place_diodes $diode_prefix] { dict set touched $net 1 }
     detailed_placement
     dict for {inst placement} $status { $inst setPlacementStatus $placement }
     foreach net [dict keys $touched] {
@@ -219,6 +221,7 @@ for {set round 0} {$round < 3 && [sta::worst_slack_cmd max] < 0} {incr round} {
         dict set touched $net 1
         dict set touched [$block findNet $prefix${pin_buffers}_net] 1
     }
+    foreach net [place_diodes $diode_prefix] { dict set touched $net 1 }
     detailed_placement
     dict for {inst placement} $status { $inst setPlacementStatus $placement }
     foreach net [dict keys $touched] {

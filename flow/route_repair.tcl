@@ -101,6 +101,7 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+place_diodes
 detailed_placement
 
 set touched {}
@@ -129,6 +130,7 @@ route_details
 filler_placement $fillers
 connect_supplies
 check_placement -verbose
+check_diodes
 write_db $build_dir/5_2_route.odb
 
 # The stage's timing is reported by the next one, which reads the

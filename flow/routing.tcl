@@ -4,6 +4,7 @@
 
 # The kit's decap cells are left out of the filler.
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set diode_master sg13g2_antennanp
 
 # Hold buffers go in after setup repair and are checked for slew and
 # load once more.
@@ -111,6 +112,121 @@ proc buffer_loads {net iterms x y {prefix pin_buffer_}} {
         $iterm disconnect
         $iterm connect $output
     }
+}
+
+# ================================================================
+# Diodes at the SRAMs
+# ================================================================
+# The SRAM's abstract holds only part of its own wire, so a net across
+# its edge can break the antenna rule in the GDS while check_antennas
+# passes. Each SRAM input that logic drives, and each gate that an SRAM
+# drives, gets a diode of its own beside the pin, which the router joins
+# on the pin's metal. An input that a tie cell drives has the tie's
+# junction beside it. A diode remembers its pin in the property guards,
+# and follows the pin when repair moves the pin to another net.
+proc diode_targets {} {
+    global diode_master tie_high tie_low
+    set ties [list [lindex $tie_high 0] [lindex $tie_low 0]]
+    set targets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            set direction [[$iterm getMTerm] getIoType]
+            if {$direction eq "INPUT"} {
+                set driver [$net getFirstOutput]
+                if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $ties} continue
+                dict set targets [$inst getName]/[[$iterm getMTerm] getName] $iterm
+            } elseif {$direction eq "OUTPUT"} {
+                foreach load [$net getITerms] {
+                    set master [[$load getInst] getMaster]
+                    if {[$master isBlock] || [$master getName] eq $diode_master} continue
+                    if {[[$load getMTerm] getIoType] ne "INPUT"} continue
+                    dict set targets [[$load getInst] getName]/[[$load getMTerm] getName] $load
+                }
+            }
+        }
+    }
+    return $targets
+}
+
+# Diodes by the pin that each guards
+proc placed_diodes {} {
+    global diode_master
+    set diodes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $diode_master} continue
+        set property [odb::dbStringProperty_find $inst guards]
+        if {$property ne "NULL" && $property ne ""} { dict set diodes [$property getValue] $inst }
+    }
+    return $diodes
+}
+
+# A spot outside the SRAM's halo, facing the pin
+proc diode_spot {iterm} {
+    global macro_halo
+    lassign [pin_point $iterm] x y
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} { return [list $x $y] }
+    set box   [$inst getBBox]
+    set reach [expr {round(($macro_halo + 2.0) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    if {$y - [$box yMin] < [$box yMax] - $y} { return [list $x [expr {[$box yMin] - $reach}]] }
+    return [list $x [expr {[$box yMax] + $reach}]]
+}
+
+# Places the missing diodes and moves each diode to its pin's net.
+# Returns the nets that gained or lost a diode.
+proc place_diodes {{prefix sram_diode_}} {
+    global diode_master
+    set block   [ord::get_db_block]
+    set master  [[ord::get_db] findMaster $diode_master]
+    set targets [diode_targets]
+    set diodes  [placed_diodes]
+    set touched {}
+    set moved 0
+    set number 0
+    foreach inst [$block getInsts] {
+        if {[regexp "^${prefix}(\\d+)$" [$inst getName] -> last]} { set number [expr {max($number, $last)}] }
+    }
+    dict for {target diode} $diodes {
+        if {![dict exists $targets $target]} continue
+        set net   [[dict get $targets $target] getNet]
+        set anode [$diode findITerm A]
+        if {[$anode getNet] eq $net} continue
+        if {[$anode getNet] ne "NULL"} { dict set touched [$anode getNet] 1 }
+        $anode disconnect
+        $anode connect $net
+        dict set touched $net 1
+        incr moved
+    }
+    set added 0
+    dict for {target iterm} $targets {
+        if {[dict exists $diodes $target]} continue
+        set inst [odb::dbInst_create $block $master $prefix[incr number]]
+        odb::dbStringProperty_create $inst guards $target
+        lassign [diode_spot $iterm] x y
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect [$iterm getNet]
+        dict set touched [$iterm getNet] 1
+        incr added
+    }
+    puts "diodes: [dict size $targets] pins guarded, $added added, $moved moved to their pin's net"
+    dict keys $touched
+}
+
+# Every guarded pin has its diode on its net.
+proc check_diodes {} {
+    set diodes [placed_diodes]
+    set missing {}
+    dict for {target iterm} [diode_targets] {
+        if {![dict exists $diodes $target] || [[[dict get $diodes $target] findITerm A] getNet] ne [$iterm getNet]} {
+            lappend missing $target
+        }
+    }
+    if {[llength $missing]} { error "[llength $missing] pins lack their diode: [lrange $missing 0 9]" }
+    puts "diodes: every one of [dict size [diode_targets]] guarded pins has its diode"
 }
 
 # After an incremental global route, every signal net with two pins or

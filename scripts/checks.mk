@@ -191,6 +191,28 @@ check-eco-leaves-case:
 	    ^FAIL eco-leaves at slow: [0-9]+ faults,$(LEAVES_CASE))
 
 # ================================================================
+# Antennas in the GDS
+# ================================================================
+# check_antennas sees only what an SRAM's abstract states. The kit's
+# antenna deck reads the whole GDS, the SRAMs' own wires and gates too,
+# and here counts a diode or driver only from the metal that joins it.
+ANTENNA_GDS  ?= $(ROUTED:.odb=.gds)
+ANTENNA_CASE := tests/cases/antenna_long_wire.py
+.PHONY: check-antenna-gds check-antenna-gds-case
+
+check-antenna-gds:
+	$(call check_verdict,check-antenna-gds,\
+	    THREADS=4 scripts/check_antenna_gds.sh $(ANTENNA_GDS) $(DESIGN) $(CHECKS_DIR)/antenna)
+
+# A gate at the end of 320 um of Metal2 without a diode
+check-antenna-gds-case:
+	$(call check_rejects,check-antenna-gds-case,\
+	    rm -rf $(CHECKS_DIR)/antenna-case && mkdir -p $(CHECKS_DIR)/antenna-case && \
+	    $${PYTHON_EXE:?PYTHON_EXE names no Python with the klayout module} $(ANTENNA_CASE) $(CHECKS_DIR)/antenna-case/long_wire.gds && \
+	    THREADS=1 scripts/check_antenna_gds.sh $(CHECKS_DIR)/antenna-case/long_wire.gds antenna_long_wire $(CHECKS_DIR)/antenna-case/run,\
+	    ^FAIL antenna-gds: [0-9]+ of [0-9]+ markers above 220 \(largest 320.4 on Metal2\),$(ANTENNA_CASE))
+
+# ================================================================
 # Hand-off views of a speed grade
 # ================================================================
 # A grade replaces the revision's views in the chip, so its abstract and

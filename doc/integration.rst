@@ -105,15 +105,15 @@ smallest gate area at A, 0.1092 um2, so the chip may assume no less at any
 input that a cell reads. Of the kit's buffers, sg13g2_buf_2 has the smallest
 diffusion area at X (0.7068 um2).
 
-The netlists of the base, erasure and final revisions of release 1.2 (run R29)
+The netlists of the base, erasure and final revisions of release 1.3 (run R30)
 have the same cells at every pin. In them the 99 inputs ``bin_data[63:0]``,
 ``ahb_hwdata[25:0]``, ``ahb_haddr[5:2]``, ``ahb_hwrite``, ``ahb_hresetn``,
 ``scan_mode``, ``scan_in[7]`` and ``sym_ready`` enter a delay cell, and the 21 inputs
 ``ahb_haddr[1:0]``, ``ahb_haddr[11:6]``, ``ahb_hready``, ``ahb_hsel``,
 ``ahb_hsize[2:0]``, ``ahb_htrans[1]`` and ``scan_in[6:0]`` enter an
 sg13g2_buf_4. The grade's netlist has the same cells at its pins, but
-``ahb_haddr[5:2]``, ``ahb_hwrite`` and ``scan_mode`` enter an sg13g2_buf_4 in it,
-which leaves 93 inputs at a delay cell and 27 at a buffer. The table below gives
+``ahb_haddr[5:3]``, ``ahb_hwrite`` and ``scan_mode`` enter an sg13g2_buf_4 in it,
+which leaves 94 inputs at a delay cell and 26 at a buffer. The table below gives
 the areas of each group.
 
 ==========================  =========================================  ===========  ==============

@@ -69,6 +69,11 @@ R29    12092a3    base, release PASS          +0.128       0.0           +0.100 
 R29    12092a3    erasure, release PASS       +0.040       0.0           +0.010      0           0          867,644      r29-release-1.2
 R29    12092a3    final, release PASS         +0.040       0.0           +0.010      0           0          870,036      r29-release-1.2
 R29    12092a3    g16, release PASS           +0.039       0.0           +0.019      0           0          897,642      r29-release-1.2
+R30    a532911    base GDS, antenna FAIL      +0.128       0.0           +0.100      0           -          863,919      r30-release-1.3
+R30    19fabf3    base, release PASS          +0.072       0.0           +0.089      0           0          874,312      r30-release-1.3
+R30    19fabf3    erasure, release PASS       +0.007       0.0           +0.014      0           0          877,830      r30-release-1.3
+R30    19fabf3    final, release PASS         +0.007       0.0           +0.014      0           0          880,227      r30-release-1.3
+R30    19fabf3    g16, release PASS           +0.024       0.0           +0.086      0           0          905,910      r30-release-1.3
 =====  =========  ==========================  ===========  ============  ==========  ==========  =========  ===========  ==============
 
 From R07 on, the timing figures are sign-off's, on extracted parasitics with
@@ -101,6 +106,12 @@ to the picosecond. R28 is one ``make signoff`` of 57c812f from a clean
 checkout: the release revisions passed and the grade missed setup. R29 is the
 release run of release 1.2: one ``make signoff`` of 12092a3 from a clean
 checkout, which passed every configuration and own check in 1 h 46 min.
+R30's first row rebuilt release 1.2's base from commit a532911, to the same
+DEF as R29's, and its GDS failed the new GDS antenna check; its figures are
+R29's sign-off. The other rows are the release run of release 1.3: one
+``make signoff`` of 19fabf3 from a clean checkout, with diodes at the SRAM
+pins, which passed every configuration and every own check but the grade's
+utilization, in 2 h 53 min.
 
 R02 ran on a Q = 2 netlist of the RTL before Q was set in the top, and R03 on
 the Q = 1 netlist of the same commit. The hold figure before the tree is for
